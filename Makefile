@@ -81,9 +81,23 @@ picture: $(FLOW_DIR)/placed.odb
 	PICTURE_DB=$(FLOW_DIR)/placed.odb PICTURE_BOXES=$(FLOW_DIR)/picture_boxes.txt openroad -no_init -exit flow/picture.tcl
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(FLOW_DIR)/picture_boxes.txt runs/layout.png --size 600
 
+# whole sign-off: the flow from a clean checkout to the GDS and the LEF
+# abstract, the sign-off command in both modes at every corner, then the
+# project's own checks on the same layout. The checks run even after a
+# failing sign-off run, and either failure fails the target.
+.PHONY: signoff project-checks
+signoff: $(FLOW_DIR)/final/eder_sre.gds $(FLOW_DIR)/final/eder_sre.lef
+	status=0
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/eder_sre || status=1
+	$(MAKE) --no-print-directory project-checks || status=1
+	exit $$status
+
+project-checks:
+	FLOW_DIR=$(FLOW_DIR) SIGNOFF_DIR=build/signoff/eder_sre THREADS=$(THREADS) bash scripts/project_checks.sh
+
 # what CI runs, the simulation and the flow side by side (make -j3 test)
 .PHONY: test-function test-flow
-test-function: bench mutants lanes
+test-function: bench mutants lanes coverage
 test-flow: ci-place ci-early ci-check
 test: test-function test-flow
 

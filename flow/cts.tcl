@@ -121,9 +121,12 @@ foreach inst [$block getInsts] {
 puts "cts: [dict size $leaves] leaf nets on the register tree"
 
 # SRAM clocks on the register tree
-# Each gate takes the leaf nearest to it, and a gate of four times the drive,
-# since the x1 gate drove the SRAM's 25 fF clock pin with 313 ps of slew at
-# the slow corner.
+# Each gate takes a gate of four times the drive, since the x1 gate drove the
+# SRAM's 25 fF clock pin with 313 ps of slew at the slow corner. It hangs on
+# the net one buffer above the leaf nearest to it: on the leaf itself, the
+# gate's own delay clocked the SRAMs up to 567 ps against 368 to 480 ps at the
+# flops (first clock tree, slow corner), which cost hold buffers at every
+# SRAM input.
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 foreach {pin net gate} $sram_gates {
   lassign [$gate getLocation] x y
@@ -136,10 +139,17 @@ foreach {pin net gate} $sram_gates {
       set best $distance
     }
   }
+  set leaf_driver ""
+  foreach iterm [$nearest getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  set parent [[$leaf_driver findITerm A] getNet]
   $gate swapMaster $gate_master
-  [$gate findITerm CLK] connect $nearest
+  [$gate findITerm CLK] connect $parent
   $pin connect $net
-  puts "cts: [$gate getName] on [$nearest getName], [expr {$best / 1000.0}] um away"
+  puts "cts: [$gate getName] on [$parent getName], above a leaf [expr {$best / 1000.0}] um away"
 }
 
 # constraints on the built tree

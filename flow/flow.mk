@@ -35,7 +35,7 @@ OPENROAD_STAGE = FLOW_DIR=$(FLOW_DIR) openroad -no_init -exit -threads $(STAGE_T
 
 SIGNOFF ?= signoff
 
-.PHONY: synth floorplan pdn place cts groute early check-floorplan flow-clean FORCE
+.PHONY: synth floorplan pdn place cts groute droute eco final gds abstract early check-floorplan flow-clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_DIR)/synth/eder_sre.v
@@ -44,6 +44,11 @@ pdn: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/placed.odb
 cts: $(FLOW_DIR)/cts.odb
 groute: $(FLOW_DIR)/groute.odb
+droute: $(FLOW_DIR)/routed.odb
+eco: $(FLOW_DIR)/eco.odb
+final: $(FLOW_DIR)/final/eder_sre.odb
+gds: $(FLOW_DIR)/final/eder_sre.gds
+abstract: $(FLOW_DIR)/final/eder_sre.lef
 
 # input hashes
 $(FLOW_DIR)/synth.sha: FORCE
@@ -61,7 +66,7 @@ $(FLOW_DIR)/pdn.sha: FORCE | $(FLOW_DIR)/floorplan.odb
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_DIR)/place.sha: FORCE | $(FLOW_DIR)/pdn.odb
-	sha256sum $(FLOW_DIR)/pdn.sha flow/place.tcl flow/placement_gates.tcl flow/scan.tcl constraints/func.sdc > $@.new
+	sha256sum $(FLOW_DIR)/pdn.sha flow/place.tcl flow/placement_gates.tcl flow/scan.tcl flow/test_controls.tcl constraints/func.sdc > $@.new
 	echo 'threads $(THREADS)' >> $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
@@ -73,6 +78,24 @@ $(FLOW_DIR)/cts.sha: FORCE | $(FLOW_DIR)/placed.odb
 $(FLOW_DIR)/groute.sha: FORCE | $(FLOW_DIR)/cts.odb
 	sha256sum $(FLOW_DIR)/cts.sha flow/route.tcl > $@.new
 	echo 'threads $(STAGE_THREADS)' >> $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# Detailed routing runs on twelve threads, whatever THREADS is, for the same
+# reason as the tree stages.
+DROUTE_THREADS = 12
+
+$(FLOW_DIR)/droute.sha: FORCE | $(FLOW_DIR)/groute.odb $(FLOW_DIR)/final_settings.tcl
+	sha256sum $(FLOW_DIR)/groute.sha flow/droute.tcl $(FLOW_DIR)/final_settings.tcl > $@.new
+	echo 'threads $(DROUTE_THREADS)' >> $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_DIR)/eco.sha: FORCE | $(FLOW_DIR)/routed.odb
+	sha256sum $(FLOW_DIR)/droute.sha flow/eco.tcl constraints/func.sdc > $@.new
+	echo 'threads $(DROUTE_THREADS) hold margin $(ECO_HOLD_MARGIN)' >> $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_DIR)/final.sha: FORCE | $(FLOW_DIR)/eco.odb
+	sha256sum $(FLOW_DIR)/eco.sha flow/final.tcl scripts/stream_gds.sh > $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # synthesis
@@ -102,6 +125,42 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sha
 
 $(FLOW_DIR)/groute.odb: $(FLOW_DIR)/groute.sha
 	$(OPENROAD_STAGE) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/logs/route.log
+
+# settings of the stages after global route (fillers, GDS), from the platform
+FINAL_SETTINGS = FILL_CELLS GDS_FILES GDS_ALLOW_EMPTY KLAYOUT_TECH_FILE TECH_LEF SC_LEF ADDITIONAL_LEFS RCX_RULES
+$(FLOW_DIR)/final_settings.tcl: $(FLOW_DIR)/synth.sha flow/flow.mk
+	$(ORFS) $(addprefix print-,$(FINAL_SETTINGS)) > $(FLOW_DIR)/final_settings.txt
+	sed -n 's/^\([A-Z_]*\): *\(.*\)$$/export \1="\2"/p' $(FLOW_DIR)/final_settings.txt > $(FLOW_DIR)/final_settings.sh
+	sed -n 's/^\([A-Z_]*\): *\(.*\)$$/set env(\1) {\2}/p' $(FLOW_DIR)/final_settings.txt > $@
+	test $$(wc -l < $@) -eq $(words $(FINAL_SETTINGS))
+
+# detailed route and final views
+$(FLOW_DIR)/routed.odb: $(FLOW_DIR)/droute.sha
+	FLOW_DIR=$(FLOW_DIR) DROUTE_IN=$(FLOW_DIR)/groute.odb DROUTE_OUT=$@ DROUTE_REPORTS=$(FLOW_DIR)/reports \
+	  openroad -no_init -exit -threads $(DROUTE_THREADS) flow/droute.tcl 2>&1 | tee $(FLOW_DIR)/logs/droute.log
+
+# Timing ECO on the routed database, on its own extraction. Hold keeps the
+# tree stage's margin of 10 ps.
+ECO_HOLD_MARGIN = 10
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.sha
+	FLOW_DIR=$(FLOW_DIR) ECO_IN=$(FLOW_DIR)/routed.odb ECO_OUT=$@ ECO_REPORTS=$(FLOW_DIR)/reports ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  openroad -no_init -exit -threads $(DROUTE_THREADS) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco.log
+
+$(FLOW_DIR)/final/eder_sre.odb: $(FLOW_DIR)/final.sha
+	FLOW_DIR=$(FLOW_DIR) FINAL_IN=$(FLOW_DIR)/eco.odb FINAL_DIR=$(FLOW_DIR)/final \
+	  openroad -no_init -exit -threads $(THREADS) flow/final.tcl 2>&1 | tee $(FLOW_DIR)/logs/final.log
+
+$(FLOW_DIR)/final/eder_sre.gds: $(FLOW_DIR)/final/eder_sre.odb
+	FLOW_DIR=$(FLOW_DIR) FINAL_DIR=$(FLOW_DIR)/final bash scripts/stream_gds.sh 2>&1 | tee $(FLOW_DIR)/logs/stream.log
+
+# LEF abstract of the L
+$(FLOW_DIR)/abstract.sha: FORCE | $(FLOW_DIR)/final/eder_sre.odb
+	sha256sum $(FLOW_DIR)/final.sha scripts/abstract.tcl scripts/lef_outline.py > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_DIR)/final/eder_sre.lef: $(FLOW_DIR)/abstract.sha
+	ABSTRACT_DB=$(FLOW_DIR)/final/eder_sre.odb ABSTRACT_LEF=$@ \
+	  $(OPENROAD) scripts/abstract.tcl 2>&1 | tee $(FLOW_DIR)/logs/abstract.log
 
 # checks on the placed design
 early: $(FLOW_DIR)/placed.odb

@@ -39,14 +39,16 @@ place_pins -hor_layers M6 -ver_layers M5 -min_distance 0.384 -corner_avoidance 2
 global_placement -routability_driven -density 0.62
 
 # scan chains
+# The scan enable reaches every flop once the chains are stitched.
 stitch_scan_chains
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_en_buffer
+source flow/test_controls.tcl
 
 # repair and legalization
 # Timing repair sizes, swaps pins and Vt and removes buffers only. Rebuffering
 # at this size takes the better part of an hour, and the tree is not built yet.
 estimate_parasitics -placement
-repair_design
+repair_scan_enable
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

@@ -29,8 +29,10 @@ set_propagated_clock [all_clocks]
 set reports $::env(FLOW_DIR)/reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+file delete -force $reports/groute_congestion.rpt
 global_route -congestion_report_file $reports/groute_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Worst slack and total negative slack of one clock's endpoints at one corner.
 proc report_clock_slack {clock corner type} {
@@ -50,7 +52,44 @@ proc report_clock_slack {clock corner type} {
   puts [format "slack: %s %s %s worst %.1f ps, total %.1f ps over %d endpoints" $clock $corner $type $worst $total $failing]
 }
 
+puts "before repair"
+foreach clock {clk fabric_clk} {
+  report_clock_slack $clock slow max
+  report_clock_slack $clock fast min
+}
+
+# repair on global-route parasitics
+# Without it the first routed pass missed setup by 83.7 ps and hold by
+# 61.4 ps, on paths that the placement wires had shown closed: an AND3x1 on
+# 23 fF of route had 296 ps of slew into a clock gate's enable. Slew and
+# capacitance first, then setup at the slow corner and hold at both, each
+# followed by legalization and an incremental global route of the moved
+# nets. Hold keeps the 10 ps margin of the tree stage.
+proc reroute {name} {
+  global reports
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/groute_congestion_$name.rpt
+  estimate_parasitics -global_routing
+}
+repair_design
+reroute design
+repair_timing -setup -skip_last_gasp -max_passes 10
+reroute setup
+repair_timing -hold -hold_margin 10
+reroute hold
+check_placement -verbose
+
+# Overflow stops the flow here: detailed routing starts only from a global
+# route without it.
+foreach report [glob -nocomplain $reports/groute_congestion*.rpt] {
+  if {[file size $report] > 0} {
+    error "global route overflow, see $report"
+  }
+}
+
 # timing at both corners
+puts "after repair"
 foreach clock {clk fabric_clk} {
   report_clock_slack $clock slow max
   report_clock_slack $clock fast min

@@ -33,7 +33,7 @@ puts [format "die %.2f x %.2f um, notch from x %.2f and y %.2f um" \
   [expr {double($notch_x) / $dbu}] [expr {double($notch_y) / $dbu}]]
 
 # utilization of the L
-# Cells, taps and SRAMs over the core that is left of the L. The floorplan was
+# Cells, taps and SRAMs (no filler or decap) over the core that is left of the L. The floorplan was
 # sized for 53% from synthesis, and placement repair adds to it, so less than
 # 50% means an oversized outline and more than 68% one that will not route.
 set core [$block getCoreArea]
@@ -44,6 +44,10 @@ set l_area [expr {$core_area - double([$core xMax] - $cut_x) * ([$core yMax] - $
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # filler and decap cells of the routed layout take what is left
+  if {[$master isFiller] || [string match DECAP* [$master getName]]} {
+    continue
+  }
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $used / $l_area}]

@@ -15,11 +15,23 @@ if {[regexp {\[(WARNING|ERROR) STA-\d+\][^\n]*} $sdc_log line]} {
   error "$sdc: $line"
 }
 
-# parasitics as in placement
-# The clocks are ideal until the tree is built, so these slacks leave out skew.
-source $::env(SET_RC_TCL)
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# parasitics
+# LOOP_SPEF names the sign-off's extracted parasitics of the slow corner for a
+# routed database; the clocks are then propagated, so the slacks include
+# skew. Without it the wires are estimated as in placement, with ideal clocks.
+if {[info exists ::env(LOOP_SPEF)] && $::env(LOOP_SPEF) ne ""} {
+  if {![file exists $::env(LOOP_SPEF)]} {
+    error "$::env(LOOP_SPEF) is missing"
+  }
+  read_spef $::env(LOOP_SPEF)
+  set_propagated_clock [all_clocks]
+  set clocking "propagated clocks, extracted parasitics"
+} else {
+  source $::env(SET_RC_TCL)
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set clocking "ideal clocks, placement estimate"
+}
 
 # Register names carry brackets, which STA patterns cannot escape, so the
 # patterns use ? for them and a regexp picks the registers.
@@ -80,7 +92,7 @@ foreach l $lanes {
 # without a path (false path), a path under an exception or on another clock
 # is not the loop at its period, so it counts as a failure.
 set period [get_property [get_clocks clk] period]
-puts [format "Loop paths at the slow corner, clk period %.0f ps, ideal clocks" $period]
+puts [format "Loop paths at the slow corner, clk period %.0f ps, %s" $period $clocking]
 puts [format "%-8s %-16s %-16s %5s %9s %9s %8s" Unit Start End Depth Arrival Required Slack]
 set worst ""
 foreach {unit starts ends} $units {
@@ -103,7 +115,10 @@ foreach {unit starts ends} $units {
   set path_end ""
   set exceptions 0
   foreach candidate $paths {
-    set late [expr {[$candidate data_required_time] > [sta::time_ui_sta $period]}]
+    # required time less the capture clock's network delay stays within one
+    # period for a single-cycle check, with ideal or propagated clocks
+    set edge [expr {[$candidate data_required_time] - [$candidate target_clk_delay]}]
+    set late [expr {$edge > [sta::time_ui_sta $period]}]
     if {[$candidate is_path_delay] || $late || [$candidate check_role] ne "setup"
         || [get_name [$candidate target_clk]] ne "clk"} {
       incr exceptions
@@ -143,9 +158,9 @@ foreach {unit starts ends} $units {
 
 if {[llength $failures]} {
   foreach failure $failures {
-    puts "FAIL $failure"
+    puts "FAIL loop-paths: $failure"
   }
   puts "loop_paths: [llength $failures] failed"
   exit 1
 }
-puts "loop_paths: [expr {[llength $units] / 3}] loops, worst slack $worst ps, all passed"
+puts "PASS loop-paths: [expr {[llength $units] / 3}] loops, worst slack $worst ps ($clocking)"

@@ -45,7 +45,7 @@ timeout 1800 vvp -n "$out_dir/scan_shift.vvp" +chains="$out_dir/scan_chains.txt"
 # Anything but 16 chain lines and a clean total is a failure.
 chains=$(grep -c '^chain [0-9]*: .*, pass$' "$out_dir/scan_shift.log" || true)
 if ! grep -q '^16 passed, 0 failed$' "$out_dir/scan_shift.log" || [ "$chains" -ne 16 ]; then
-  echo "scan_shift: FAIL"
+  echo "FAIL scan-shift: see $out_dir/scan_shift.log"
   exit 1
 fi
-echo "scan_shift: PASS"
+echo "PASS scan-shift: 16 chains shifted through"

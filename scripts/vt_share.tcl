@@ -1,4 +1,4 @@
-# SLVT share of the standard cells (taps left out), against the specification's 28%
+# SLVT share of the standard cells (taps, fillers and decaps left out), against the specification's 28%
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/flow/placed.odb"}]
 read_db $database
@@ -7,7 +7,8 @@ set total 0
 set slvt 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
-  if {![string match *_ASAP7_75t_* $master] || [string match TAPCELL* $master]} {
+  if {![string match *_ASAP7_75t_* $master] || [string match TAPCELL* $master]
+      || [string match FILLER* $master] || [string match DECAP* $master]} {
     continue
   }
   incr total

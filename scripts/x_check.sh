@@ -27,7 +27,7 @@ fi
 # elaborates the design and yosys writes it out as plain Verilog after proc
 # only. Each if and case becomes a multiplexer, which passes an unknown select
 # on instead of taking the else branch.
-yosys -q -m slang -l "$out_dir/elaborate.log" -p "read_slang --top eder_sre ${files[*]} \
+yosys -q -l "$out_dir/elaborate.log" -p "read_slang --top eder_sre ${files[*]} \
   tests/models/ICGx1_ASAP7_75t_L.v tests/models/fakeram_256x64.sv; \
   hierarchy -top eder_sre; proc; opt_clean; write_verilog -noattr $out_dir/eder_sre_rtl.v"
 
@@ -62,7 +62,7 @@ write_list() {
   for name in "$@"; do
     if ! grep -qxF "$name" "$out_dir/names.txt"; then
       echo "x_check: $name is not in the design"
-      echo "x_check: FAIL"
+      echo "FAIL x-check: see $out_dir"
       exit 1
     fi
     echo "expect_known(\"$name\", dut.\\$name );" >> "$out_dir/$list"
@@ -79,7 +79,7 @@ timeout 600 vvp -n "$out_dir/x_check.vvp" 2>&1 | tee "$out_dir/x_check.log"
 # verdict
 # The summary line must be there and report no unknown value.
 if ! grep -q '^x_check: [1-9][0-9]* checks, 0 unknown$' "$out_dir/x_check.log"; then
-  echo "x_check: FAIL"
+  echo "FAIL x-check: see $out_dir"
   exit 1
 fi
-echo "x_check: PASS"
+echo "PASS x-check: no control output unknown after reset"

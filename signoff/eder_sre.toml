@@ -2,10 +2,14 @@ include = "signoff/eder_sre.limits.toml"
 design = "design.json"
 patience = 4
 
+# the folder of the final views; -D final=FOLDER judges another layout
+[vars]
+final = "build/flow/final"
+
 [files]
 synth = "build/flow/synth/eder_sre.v"
-odb = "build/flow/final/eder_sre.odb"
-gds = "build/flow/final/eder_sre.gds"
+odb = "$final/eder_sre.odb"
+gds = "$final/eder_sre.gds"
 
 [[mode]]
 name = "func"
@@ -29,8 +33,8 @@ reason = "scan flops are swapped after the floorplan and chains stitched after g
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_det_fifo/crossing_gray*", "u_det_fifo/read_gray*"]
-reason = "Gray pointers of the detection FIFO, one bit changing per clk cycle"
+from = ["u_det_fifo/crossing_gray*", "u_det_fifo/read_gray*", "u_det_fifo.crossing[4]", "u_det_fifo.read_pointer[4]"]
+reason = "Gray pointers of the detection FIFO, one bit changing per clk cycle; a Gray pointer's top bit equals its binary pointer's, and synthesis keeps one register for both"
 
 [[crossing]]
 scheme = "qualified"

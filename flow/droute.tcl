@@ -1,0 +1,45 @@
+# eder_sre detailed route, antenna check and repair, and filler cells
+#
+# Reads $DROUTE_IN (the global-routed database, whose guides it keeps) and
+# writes $DROUTE_OUT.
+
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/final_settings.tcl
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(DROUTE_IN)
+if {![grt::have_routes]} {
+  error "$::env(DROUTE_IN) has no global routes"
+}
+
+# filler and decap cells of both Vt flavours, placed before routing so that
+# the router sees their rails
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+set reports $::env(DROUTE_REPORTS)
+file mkdir $reports
+set_routing_layers -signal M2-M7 -clock M4-M7
+set route_args [list -output_drc $reports/droute_drc.rpt \
+  -verbose 1 -drc_report_iter_step 10]
+detailed_route {*}$route_args
+
+# antennas
+# The kit's LEFs carry no antenna areas, so the check has nothing to measure
+# against; it runs all the same, and its count is reported.
+set antenna_rounds 0
+while {[check_antennas -report_file $reports/droute_antennas.rpt] && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+puts "droute: antenna repair rounds $antenna_rounds"
+
+write_db $::env(DROUTE_OUT)
