@@ -88,7 +88,7 @@ picture: $(FLOW_DIR)/placed.odb
 .PHONY: signoff project-checks
 signoff: $(FLOW_DIR)/final/eder_sre.gds $(FLOW_DIR)/final/eder_sre.lef
 	status=0
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/eder_sre || status=1
+	$(SIGNOFF) run $(CONFIG) --record -j $(THREADS) --out build/signoff/eder_sre || status=1
 	$(MAKE) --no-print-directory project-checks || status=1
 	exit $$status
 

@@ -59,12 +59,16 @@ foreach clock {clk fabric_clk} {
 }
 
 # repair on global-route parasitics
-# Without it the first routed pass missed setup by 83.7 ps and hold by
-# 61.4 ps, on paths that the placement wires had shown closed: an AND3x1 on
-# 23 fF of route had 296 ps of slew into a clock gate's enable. Slew and
-# capacitance first, then setup at the slow corner and hold at both, each
-# followed by legalization and an incremental global route of the moved
-# nets. Hold keeps the 10 ps margin of the tree stage.
+# Without it the first routed pass missed setup by 83.7 ps, on paths that the
+# placement wires had shown closed: an AND3x1 on 23 fF of route had 296 ps of
+# slew into a clock gate's enable. Slew and capacitance first, then setup at
+# the slow corner, each followed by legalization and an incremental global
+# route of the moved nets.
+#
+# Hold is not repaired here. On global-route parasitics, repair_timing -hold
+# ran 50 minutes on 2,735 endpoints (worst -162 ps, scan inputs) without
+# finishing its first pass, where the tree stage's repair on placement
+# estimates took under 8 minutes.
 proc reroute {name} {
   global reports
   global_route -start_incremental
@@ -76,8 +80,6 @@ repair_design
 reroute design
 repair_timing -setup -skip_last_gasp -max_passes 10
 reroute setup
-repair_timing -hold -hold_margin 10
-reroute hold
 check_placement -verbose
 
 # Overflow stops the flow here: detailed routing starts only from a global
