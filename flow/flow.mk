@@ -35,7 +35,7 @@ OPENROAD_STAGE = FLOW_DIR=$(FLOW_DIR) openroad -no_init -exit -threads $(STAGE_T
 
 SIGNOFF ?= signoff
 
-.PHONY: synth floorplan pdn place cts groute droute eco final gds abstract early check-floorplan flow-clean FORCE
+.PHONY: synth floorplan pdn place cts groute droute final gds abstract early check-floorplan flow-clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_DIR)/synth/eder_sre.v
@@ -45,7 +45,6 @@ place: $(FLOW_DIR)/placed.odb
 cts: $(FLOW_DIR)/cts.odb
 groute: $(FLOW_DIR)/groute.odb
 droute: $(FLOW_DIR)/routed.odb
-eco: $(FLOW_DIR)/eco.odb
 final: $(FLOW_DIR)/final/eder_sre.odb
 gds: $(FLOW_DIR)/final/eder_sre.gds
 abstract: $(FLOW_DIR)/final/eder_sre.lef
@@ -81,21 +80,17 @@ $(FLOW_DIR)/groute.sha: FORCE | $(FLOW_DIR)/cts.odb
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # Detailed routing runs on twelve threads, whatever THREADS is, for the same
-# reason as the tree stages.
+# reason as the tree stages, and stops after DROUTE_ITERATIONS iterations.
 DROUTE_THREADS = 12
+DROUTE_ITERATIONS = 3
 
 $(FLOW_DIR)/droute.sha: FORCE | $(FLOW_DIR)/groute.odb $(FLOW_DIR)/final_settings.tcl
 	sha256sum $(FLOW_DIR)/groute.sha flow/droute.tcl $(FLOW_DIR)/final_settings.tcl > $@.new
-	echo 'threads $(DROUTE_THREADS)' >> $@.new
+	echo 'threads $(DROUTE_THREADS) iterations $(DROUTE_ITERATIONS)' >> $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(FLOW_DIR)/eco.sha: FORCE | $(FLOW_DIR)/routed.odb
-	sha256sum $(FLOW_DIR)/droute.sha flow/eco.tcl constraints/func.sdc > $@.new
-	echo 'threads $(DROUTE_THREADS) hold margin $(ECO_HOLD_MARGIN)' >> $@.new
-	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
-
-$(FLOW_DIR)/final.sha: FORCE | $(FLOW_DIR)/eco.odb
-	sha256sum $(FLOW_DIR)/eco.sha flow/final.tcl scripts/stream_gds.sh > $@.new
+$(FLOW_DIR)/final.sha: FORCE | $(FLOW_DIR)/routed.odb
+	sha256sum $(FLOW_DIR)/droute.sha flow/final.tcl scripts/stream_gds.sh > $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # synthesis
@@ -136,18 +131,11 @@ $(FLOW_DIR)/final_settings.tcl: $(FLOW_DIR)/synth.sha flow/flow.mk
 
 # detailed route and final views
 $(FLOW_DIR)/routed.odb: $(FLOW_DIR)/droute.sha
-	FLOW_DIR=$(FLOW_DIR) DROUTE_IN=$(FLOW_DIR)/groute.odb DROUTE_OUT=$@ DROUTE_REPORTS=$(FLOW_DIR)/reports \
+	FLOW_DIR=$(FLOW_DIR) DROUTE_IN=$(FLOW_DIR)/groute.odb DROUTE_OUT=$@ DROUTE_REPORTS=$(FLOW_DIR)/reports DROUTE_ITERATIONS=$(DROUTE_ITERATIONS) \
 	  openroad -no_init -exit -threads $(DROUTE_THREADS) flow/droute.tcl 2>&1 | tee $(FLOW_DIR)/logs/droute.log
 
-# Timing ECO on the routed database, on its own extraction. Hold keeps the
-# tree stage's margin of 10 ps.
-ECO_HOLD_MARGIN = 10
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.sha
-	FLOW_DIR=$(FLOW_DIR) ECO_IN=$(FLOW_DIR)/routed.odb ECO_OUT=$@ ECO_REPORTS=$(FLOW_DIR)/reports ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  openroad -no_init -exit -threads $(DROUTE_THREADS) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco.log
-
 $(FLOW_DIR)/final/eder_sre.odb: $(FLOW_DIR)/final.sha
-	FLOW_DIR=$(FLOW_DIR) FINAL_IN=$(FLOW_DIR)/eco.odb FINAL_DIR=$(FLOW_DIR)/final \
+	FLOW_DIR=$(FLOW_DIR) FINAL_IN=$(FLOW_DIR)/routed.odb FINAL_DIR=$(FLOW_DIR)/final \
 	  openroad -no_init -exit -threads $(THREADS) flow/final.tcl 2>&1 | tee $(FLOW_DIR)/logs/final.log
 
 $(FLOW_DIR)/final/eder_sre.gds: $(FLOW_DIR)/final/eder_sre.odb

@@ -8,6 +8,7 @@
 #   FINAL_DIR     final views (default $FLOW_DIR/final)
 #   SIGNOFF_DIR   the sign-off run's folder (default build/signoff/eder_sre)
 #   CHECKS_DIR    where the logs go (default build/project_checks)
+#   CHECKS        names of the checks to run (default all)
 set -uo pipefail
 
 FLOW_DIR=${FLOW_DIR:-build/flow}
@@ -24,6 +25,9 @@ summary=$CHECKS_DIR/summary.txt
 run() {
   local name=$1
   shift
+  if [ -n "${CHECKS:-}" ] && [[ " $CHECKS " != *" $name "* ]]; then
+    return
+  fi
   local log=$CHECKS_DIR/$name.log
   "$@" > "$log" 2>&1
   local status=$?

@@ -21,35 +21,41 @@ write_verilog -remove_cells $physical $out_dir/eder_sre_scan.v
 
 # The next scan input or scan_out port on a net, through buffers and inverters.
 # Returns the kind, the object and the number of inverters passed on the way.
-proc next_link {net} {
-  set inversions 0
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} {
-        return [list port $bterm $inversions]
-      }
+# A flop's output also feeds its functional logic, and repair puts buffers on
+# either branch, so every buffer and inverter branch is searched, and more than
+# one scan input or port reached is an error.
+proc next_link {net {inversions 0}} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend found [list port $bterm $inversions]
     }
-    set next NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        return [list flop $inst $inversions]
-      }
-      if {[regexp {^(BUF|HB|INV)} $master]} {
-        if {[string match INV* $master]} {
-          incr inversions
-        }
-        set next [[$inst findITerm Y] getNet]
-        break
-      }
-    }
-    set net $next
   }
-  return [list none NULL $inversions]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend found [list flop $inst $inversions]
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        set link [next_link $output [expr {$inversions + [string match INV* $master]}]]
+        if {[lindex $link 0] ne "none"} {
+          lappend found $link
+        }
+      }
+    }
+  }
+  if {[llength $found] > 1} {
+    error "[$net getName] reaches [llength $found] scan inputs or ports"
+  }
+  if {[llength $found] == 0} {
+    return [list none NULL $inversions]
+  }
+  return [lindex $found 0]
 }
 
 # chain table
