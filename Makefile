@@ -76,9 +76,10 @@ x-check:
 loop-paths: $(FLOW_DIR)/placed.odb
 	$(OPENROAD) scripts/loop_paths.tcl 2>&1 | tee $(FLOW_DIR)/logs/loop_paths.log
 
-# layout picture of the placed design for runs/
-picture: $(FLOW_DIR)/placed.odb
-	PICTURE_DB=$(FLOW_DIR)/placed.odb PICTURE_BOXES=$(FLOW_DIR)/picture_boxes.txt openroad -no_init -exit flow/picture.tcl
+# layout picture for runs/, of the final layout unless PICTURE_DB names another
+PICTURE_DB ?= $(FLOW_DIR)/final/eder_sre.odb
+picture: $(PICTURE_DB)
+	PICTURE_DB=$(PICTURE_DB) PICTURE_BOXES=$(FLOW_DIR)/picture_boxes.txt openroad -no_init -exit flow/picture.tcl
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(FLOW_DIR)/picture_boxes.txt runs/layout.png --size 600
 
 # whole sign-off: the flow from a clean checkout to the GDS and the LEF

@@ -42,7 +42,7 @@ First review
      - All eight SRAM clocks toggle at about 2.9 mW each, which doubles the grid load in the SRAM strip.
      - high
      - A clock gate on each SRAM, enabled with its chip enable.
-     - Sign-off power and IR runs, with the drop along the SRAM columns read from the voltage map.
+     - Sign-off power and IR runs, with the drop along the SRAM columns read from the voltage map by ``scripts/sram_drop.py`` in ``make signoff``.
    * - DR-6
      - Lane counts other than 6, 8 and 12 were rejected on a wrong count of passes.
      - medium

@@ -496,3 +496,24 @@ a square with a 1.08 um core margin, (W - 2.16)(H - 2.16) - 0.18 W H = 39,898 gi
 W = 223.56 um and H = 222.75 um (whole multiples of the site width and row
 height). The SRAM stack needs about 176 um of core height, which leaves 44 um to
 spare. The first placement measured 53.4% utilization of the L.
+
+RTL freeze
+----------
+
+The RTL is frozen at the state of commit b0ecd3c (``LANES`` = 6), together with
+the outline below. From here on an RTL change needs a reason from a report, a
+review finding or a failing test, and the coverage run is part of CI.
+
+==========================  =====================================================
+Outline item                Value
+==========================  =====================================================
+Die (W x H)                 223.56 x 222.75 um, origin at the lower left
+Notch                       top right, from x = 122.958 um and y = 133.65 um to
+                            the die corner (100.602 x 89.1 um, 0.45 W x 0.40 H)
+Core margin                 1.08 um inside the die and around the notch
+SRAM columns                two columns of four on the left edge, outer one
+                            mirrored
+==========================  =====================================================
+
+The LEF abstract draws the L with obstructions on every routing layer, since the
+kit's technology LEF has no overlap layer. The notch is left free on all layers.

@@ -80,9 +80,10 @@ $(FLOW_DIR)/groute.sha: FORCE | $(FLOW_DIR)/cts.odb
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # Detailed routing runs on twelve threads, whatever THREADS is, for the same
-# reason as the tree stages, and stops after DROUTE_ITERATIONS iterations.
+# reason as the tree stages. DROUTE_ITERATIONS is the router's last
+# iteration, counted from 0: with 1 it went on into a second iteration.
 DROUTE_THREADS = 12
-DROUTE_ITERATIONS = 3
+DROUTE_ITERATIONS = 0
 
 $(FLOW_DIR)/droute.sha: FORCE | $(FLOW_DIR)/groute.odb $(FLOW_DIR)/final_settings.tcl
 	sha256sum $(FLOW_DIR)/groute.sha flow/droute.tcl $(FLOW_DIR)/final_settings.tcl > $@.new

@@ -9,4 +9,5 @@ timing-driven placement (8 lanes)  stopped in global placement  \-         \-   
 first_placement (6 lanes)          detailed placement           +12.3 ps   +548.9 ps     0           \-       222 tiles (0.15%)      \-     21,379 um2, 53.6%
 SRAM gates on gate tree (6 lanes)  stopped in hold repair       -55.1 ps   +539.1 ps     -1,550 ps   -303 ps  \-                     \-     \-
 first_clock_tree (6 lanes)         global route                 -83.7 ps   +534.9 ps     -3,515 ps   -61 ps   0                      \-     22,174 um2
+first_full_pass (6 lanes)          global route                 +1.3 ps    +536.6 ps     0           -162 ps  0                      \-     22,248 um2
 =================================  ===========================  =========  ============  ==========  =======  =====================  =====  ===============
