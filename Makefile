@@ -65,6 +65,25 @@ ci-early: $(FLOW_DIR)/global.odb
 ci-check: $(FLOW_DIR)/global.odb
 	CHECK_DB=$(FLOW_DIR)/global.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/check_floorplan.log
 
+# Both chain walkers, the floorplan check's and the scan shift's chain table,
+# must fail on a database with one chain cut (tests/probes/broken_scan_chain.tcl);
+# this target passes only if both do, each with its own message.
+.PHONY: probe-scan-chains
+probe-scan-chains: $(FLOW_DIR)/global.odb
+	PROBE_IN=$(FLOW_DIR)/global.odb PROBE_OUT=$(FLOW_DIR)/probe_broken_chain.odb \
+	  $(OPENROAD) tests/probes/broken_scan_chain.tcl 2>&1 | tee $(FLOW_DIR)/logs/probe_broken_chain.log
+	if CHECK_DB=$(FLOW_DIR)/probe_broken_chain.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(FLOW_DIR)/logs/probe_check_floorplan.log 2>&1; then
+	  echo "probe-scan-chains: the floorplan check passed a cut chain"; exit 1
+	fi
+	grep '^FAIL scan-chains: chain 3 does not reach' $(FLOW_DIR)/logs/probe_check_floorplan.log
+	if SCAN_DB=$(FLOW_DIR)/probe_broken_chain.odb DFT_DIR=$(FLOW_DIR)/probe_dft $(OPENROAD) scripts/scan_shift.tcl \
+	    > $(FLOW_DIR)/logs/probe_scan_shift.log 2>&1; then
+	  echo "probe-scan-chains: the scan shift's chain table passed a cut chain"; exit 1
+	fi
+	grep 'chain 3 does not reach scan_out\[3\]' $(FLOW_DIR)/logs/probe_scan_shift.log
+	echo "probe-scan-chains: both chain walkers failed on the cut chain, as they must"
+
 # test mode, reset and loop checks
 .PHONY: scan-shift x-check loop-paths
 scan-shift: $(FLOW_DIR)/placed.odb
@@ -85,11 +104,13 @@ picture: $(PICTURE_DB)
 # whole sign-off: the flow from a clean checkout to the GDS and the LEF
 # abstract, the sign-off command in both modes at every corner, then the
 # project's own checks on the same layout. The checks run even after a
-# failing sign-off run, and either failure fails the target.
+# failing sign-off run, and either failure fails the target. SIGNOFF_JOBS is
+# the sign-off command's job count: unlike THREADS, it enters no stage's hash.
+SIGNOFF_JOBS ?= $(THREADS)
 .PHONY: signoff project-checks
 signoff: $(FLOW_DIR)/final/eder_sre.gds $(FLOW_DIR)/final/eder_sre.lef
 	status=0
-	$(SIGNOFF) run $(CONFIG) --record -j $(THREADS) --out build/signoff/eder_sre || status=1
+	$(SIGNOFF) run $(CONFIG) --record -j $(SIGNOFF_JOBS) --out build/signoff/eder_sre || status=1
 	$(MAKE) --no-print-directory project-checks || status=1
 	exit $$status
 
@@ -99,7 +120,7 @@ project-checks:
 # what CI runs, the simulation and the flow side by side (make -j3 test)
 .PHONY: test-function test-flow
 test-function: bench mutants lanes coverage
-test-flow: ci-place ci-early ci-check
+test-flow: ci-place ci-early ci-check probe-scan-chains
 test: test-function test-flow
 
 clean:

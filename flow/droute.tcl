@@ -39,11 +39,37 @@ puts "droute: before repair, slew violations [sta::max_slew_violation_count], ca
 unset_case_analysis [get_ports {scan_en test_mode}]
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts "droute: after repair, slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+
+# port edits and timing repair, in the functional mode
+# The first whole sign-off run of layout B missed setup by 12.6 ps at two
+# clock-gate enables that global route had shown 3.4 ps clear, and hold at FF
+# by 33.9 ps over 349 endpoints, nearly all scan inputs (SI) between leaf
+# clusters; global route had shown -34.0 ps over 318. Setup is repaired here
+# with 20 ps of margin for that gap, then hold at the fast corner with 10 ps,
+# which global route matched to 0.1 ps. The scan outputs get their port
+# buffers and early port registers a clock delay (flow/pre_droute.tcl) first,
+# so that repair sees them.
+source flow/pre_droute.tcl
+report_clock_slack clk slow max
+report_clock_slack clk fast min
+detailed_placement
+for {set round 0} {$round < 4 && [delay_early_port_registers]} {incr round} {}
+buffer_scan_outputs
+repair_timing -setup -setup_margin 20 -skip_last_gasp -max_passes 10
+repair_timing -hold -hold_margin 10
+report_clock_slack clk slow max
+report_clock_slack clk fast min
+report_clock_slack fabric_clk slow max
+report_clock_slack fabric_clk fast min
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(DROUTE_REPORTS)/droute_congestion.rpt
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
-puts "droute: after repair, slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+puts "droute: after legalization and reroute"
+report_clock_slack clk slow max
+report_clock_slack clk fast min
+delay_early_port_registers 0
 check_placement -verbose
 if {[file exists $::env(DROUTE_REPORTS)/droute_congestion.rpt] && [file size $::env(DROUTE_REPORTS)/droute_congestion.rpt] > 0} {
   error "incremental global route overflow, see $::env(DROUTE_REPORTS)/droute_congestion.rpt"

@@ -81,12 +81,14 @@ $(FLOW_DIR)/groute.sha: FORCE | $(FLOW_DIR)/cts.odb
 
 # Detailed routing runs on twelve threads, whatever THREADS is, for the same
 # reason as the tree stages. DROUTE_ITERATIONS is the router's last
-# iteration, counted from 0: with 1 it went on into a second iteration.
+# iteration, counted from 0. Layout B stopped after iteration 0; this run
+# takes two (0 and 1), which is what a session's time holds at about 45
+# minutes an iteration.
 DROUTE_THREADS = 12
-DROUTE_ITERATIONS = 0
+DROUTE_ITERATIONS = 1
 
 $(FLOW_DIR)/droute.sha: FORCE | $(FLOW_DIR)/groute.odb $(FLOW_DIR)/final_settings.tcl
-	sha256sum $(FLOW_DIR)/groute.sha flow/droute.tcl $(FLOW_DIR)/final_settings.tcl constraints/func.sdc > $@.new
+	sha256sum $(FLOW_DIR)/groute.sha flow/droute.tcl flow/pre_droute.tcl $(FLOW_DIR)/final_settings.tcl constraints/func.sdc > $@.new
 	echo 'threads $(DROUTE_THREADS) iterations $(DROUTE_ITERATIONS)' >> $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
