@@ -101,6 +101,26 @@ picture: $(PICTURE_DB)
 	PICTURE_DB=$(PICTURE_DB) PICTURE_BOXES=$(FLOW_DIR)/picture_boxes.txt openroad -no_init -exit flow/picture.tcl
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(FLOW_DIR)/picture_boxes.txt runs/layout.png --size 600
 
+# hand-off views for chip integration: GDS, LEF abstract, Liberty at SS and
+# FF, the scan-inserted netlist, SPEF and the SDC of both modes, in
+# build/flow/handoff. The SPEF comes from the platform's OpenRCX rules; the
+# sign-off command extracts its own for its checks.
+HANDOFF_DIR = $(FLOW_DIR)/handoff
+.PHONY: handoff
+handoff: $(HANDOFF_DIR)/eder_sre_slow.lib $(HANDOFF_DIR)/eder_sre_fast.lib $(FLOW_DIR)/final/eder_sre.gds $(FLOW_DIR)/final/eder_sre.lef
+	cp $(FLOW_DIR)/final/eder_sre.gds $(FLOW_DIR)/final/eder_sre.lef $(FLOW_DIR)/final/eder_sre.v $(HANDOFF_DIR)/
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
+
+$(HANDOFF_DIR)/eder_sre.spef: $(FLOW_DIR)/final/eder_sre.odb
+	mkdir -p $(HANDOFF_DIR)
+	HANDOFF_STEP=spef HANDOFF_DB=$< HANDOFF_DIR=$(HANDOFF_DIR) \
+	  $(OPENROAD) scripts/handoff.tcl 2>&1 | tee $(FLOW_DIR)/logs/handoff_spef.log
+
+$(HANDOFF_DIR)/eder_sre_%.lib: $(HANDOFF_DIR)/eder_sre.spef
+	HANDOFF_STEP=liberty HANDOFF_CORNER=$* HANDOFF_DB=$(FLOW_DIR)/final/eder_sre.odb HANDOFF_DIR=$(HANDOFF_DIR) \
+	  $(OPENROAD) scripts/handoff.tcl 2>&1 | tee $(FLOW_DIR)/logs/handoff_$*.log
+
 # whole sign-off: the flow from a clean checkout to the GDS and the LEF
 # abstract, the sign-off command in both modes at every corner, then the
 # project's own checks on the same layout. The checks run even after a

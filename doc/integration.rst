@@ -65,5 +65,24 @@ Test
 Hand-off views
 --------------
 
-The block has reached placement. GDS, the LEF abstract, Liberty at SS and FF, the
-scan-inserted netlist and SPEF are not produced yet.
+``make handoff`` writes the views of the routed layout to ``build/flow/handoff``:
+
+- ``eder_sre.gds`` and ``eder_sre.lef``, the LEF abstract with the L drawn as
+  obstructions on M1 to M9;
+- ``eder_sre_slow.lib`` (SS, 0.63 V, 100 C) and ``eder_sre_fast.lib`` (FF),
+  timing models of the functional mode, each written in a session that holds
+  only its own corner's cells, from ``constraints/func.sdc`` (which sets no
+  driving cell) with propagated clocks;
+- ``eder_sre.v``, the scan-inserted netlist of the routed layout;
+- ``eder_sre.spef``, extracted with the platform's OpenRCX rules (the sign-off
+  command extracts its own parasitics for its checks);
+- ``func.sdc`` and ``shift.sdc``.
+
+The Liberty session stops if any driver that has a load lacks extracted
+parasitics; drivers without a load (the clock tree's dummy loads and outputs
+that synthesis left unread, 508 on layout B) have no wire to extract.
+
+These views come from a layout that is not signed off (README, status): its
+detailed route is unfinished, so the SPEF and the Liberty timing describe a
+layout that still has router shorts, and the SRAM arcs rest on a typical-only
+model. Treat their figures as estimates.

@@ -61,12 +61,14 @@ NumPy, and KLayout. Only a SIGNOFF PASS from `signoff` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make -j3 test` | What CI runs: sign-off's lock, design, bench, mutants and coverage checks, the lane-count lint, the flow through global placement, `signoff run --early` on that database, and the floorplan and scan check |
+| `make -j3 test` | What CI runs: sign-off's lock, design, bench, mutants and coverage checks, the lane-count lint, the flow through global placement, `signoff run --early` on that database, the floorplan and scan check, and the scan-chain probe |
 | `make unit` | The unit benches |
 | `make selfcheck` | The reference model's self-checks |
 | `make cases` | Regenerates `tests/cases/` and `rtl/nco_table.sv` from the model |
 | `make synth floorplan pdn place cts groute droute final gds abstract` | The flow stages; each reruns only when its inputs' content changes |
-| `make signoff` | The flow from a clean checkout to the GDS and LEF abstract, the whole sign-off run (`--record`), then the project's own checks of the same layout (`make project-checks`) |
+| `make signoff` | The flow from a clean checkout to the GDS and LEF abstract, the whole sign-off run (`--record`, `SIGNOFF_JOBS` jobs), then the project's own checks of the same layout (`make project-checks`) |
+| `make handoff` | The hand-off views in `build/flow/handoff`: GDS, LEF abstract, Liberty at SS and FF, the scan-inserted netlist, SPEF and both SDC files (doc/integration.rst) |
+| `make probe-scan-chains` | Cuts one scan chain in a copy of the placed database and passes only if both chain walkers fail on it (part of `make test`) |
 | `make bench`, `make mutants`, `make coverage` | Sign-off's function checks |
 | `make scan-shift x-check loop-paths` | The project's scan shift simulation, four-state reset check and loop-path report on the placed database |
 
