@@ -9,6 +9,9 @@ time and takes it through whole sign-off runs. It has two layouts:
 - **B**, the same placement with a new clock tree, global route and a last
   repair before detailed routing, routed the same way.
 
+A third layout, C, with timing repair before detailed routing and two router
+iterations, is recorded in runs/timing_repair.rst.
+
 Both are routed for one iteration only, which leaves tens of thousands of
 router markers: neither is a clean layout, and both runs show it. The stages
 ran with ``THREADS=8`` (tree and global route on 6 threads, detailed route on
@@ -155,7 +158,8 @@ port buffers                15 scan outputs          11 scan outputs
 clock pin slew, TT          2 pins over 60 ps        0
 port skew, SS               62.6 ps, 26 of 130       56.8 ps, 1 of 130
 router markers              61,355                   84,230
-routing-check shorts        7,805                    14,246
+routing-check shorts        7,805                    14,246 (14,678 summed
+                                                     from its Short items)
 LVS shorts                  2,804                    2,569
 DRC rules failed            17                       19
 static drop, VDD            \-                       0.70% (4.89 mV)

@@ -8,7 +8,7 @@ ESPRIT, and pairs them into range, velocity and amplitude records. It is a flat
 ASAP7 block at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C) with eight 256x64 SRAMs
 and an L-shaped outline.
 
-![Layout B of the routed pass, by unit](runs/layout.png)
+![Layout C (runs/timing_repair.rst), by unit](runs/layout.png)
 
 The design is described in [doc/plan.rst](doc/plan.rst), the ports and records in
 [doc/interface.rst](doc/interface.rst), and the review findings in
@@ -17,34 +17,39 @@ The design is described in [doc/plan.rst](doc/plan.rst), the ports and records i
 ## Status
 
 The RTL is frozen with `LANES` = 6 and the outline fixed (doc/plan.rst, RTL
-freeze). The layout is detail-routed for one router iteration only, streamed
+freeze). The layout is detail-routed for two router iterations only, streamed
 to GDS with a LEF abstract of the L, and has a whole sign-off run in both
-modes at every corner. That run ends **SIGNOFF OPEN**: every failing check is
-listed in `signoff/pending`, and the block is **not signed off**. Open are the
-detailed route (markers, shorts, DRC), hold at every corner and two setup
-endpoints, scan-enable slew and scan-output port buffers, and port-register
-clock skew.
+modes at every corner (layout C, runs/timing_repair.rst). The block is **not
+signed off**. That run ended SIGNOFF FAIL only because the pending row for
+the clocks check matched nothing any more (port skew is now met); the row is
+removed, and every other failing check is OPEN with its row in
+`signoff/pending`. Open are the detailed route (markers, shorts, DRC, LVS),
+hold at FF and TT by up to 6.5 ps, setup at two clock-gate enables by 9.6 ps,
+and slew at scan-enable pins after routing.
 
-All figures below come from layout B of runs/routed_pass.rst (flow scripts as
-of commit 04cae31; whole run `signoff run signoff/eder_sre.toml --record -j 12`
-on its views, figures in runs/signoff.csv), unless a row names another run.
+All figures below come from layout C (flow scripts of commit 800959c; `make
+signoff SIGNOFF_JOBS=12`, whose sign-off run is `signoff run
+signoff/eder_sre.toml --record -j 12` on the views in `build/flow/final`;
+figures in runs/signoff.csv, summary lines in runs/timing_repair_signoff.txt),
+unless a row names another run.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
 | Throughput: lanes x cycles per detection at most 192,000 | 6 x 27,476 = 164,856 | sign-off bench and goal |
-| `clk` 941 ps at SS | -12.6 ps setup, 2 of 26,001 endpoints (extracted, 5% OCV) | sign-off slack |
-| `fabric_clk` 1,876 ps at SS | met: both setup misses at SS are `clk` clock-gate enables | sign-off slack |
-| Hold met at FF | -33.9 ps, 349 endpoints; not repaired after the tree stage | sign-off slack |
-| Size about 52,000 placed cells | 114,931 synthesized, 104,217 logic cells | sign-off size check |
-| Utilization 53% of the L | 55.9% (cells, taps and SRAMs over the L core) | project checks |
-| SLVT at most 28% of cells | 22.8% of 122,907 cells | project checks |
-| Micro-rotation loops closed with no exception | worst angle unit +89.9 ps, worst lane +185.1 ps, on extracted SS parasitics with propagated clocks | project checks (loop paths on the sign-off's SS parasitics) |
+| `clk` 941 ps at SS | -9.6 ps setup, 2 of 26,001 endpoints, both clock-gate enables (extracted, 5% OCV) | sign-off slack |
+| `fabric_clk` 1,876 ps at SS | met | sign-off slack |
+| Hold met at FF | -6.5 ps, 22 endpoints (TT: -3.1 ps, 3; SS met), after hold repair on global-route parasitics | sign-off slack |
+| Size about 52,000 placed cells | 114,931 synthesized; 1.0422e5 logic cells, buffers and ties aside | sign-off size check |
+| Utilization 53% of the L | 56.2% (cells, taps and SRAMs over the L core) | project checks |
+| SLVT at most 28% of cells | 22.6% of 124,452 cells | project checks |
+| Micro-rotation loops closed with no exception | worst angle unit +96.2 ps, worst lane +187.3 ps, on extracted SS parasitics with propagated clocks | project checks (loop paths on the sign-off's SS parasitics) |
 | Coverage 90% of lines and branches | 98.1% lines, 97.8% branches | sign-off coverage |
 | Scan: 16 chains, 0 to 14 within 10% | 841 to 842 `clk` flops, chain 15 86 `fabric_clk` flops; shift simulation 16 of 16 on the final netlist | project checks |
-| Routing with no overflow, clean detailed route | global route: 0 overflow; detailed route: one iteration, 84,230 router markers | global and detailed route |
-| DRC, LVS | DRC: 19 rules broken in the 106 windows checked; LVS: 2,569 shorts | sign-off drc, lvs |
-| Static IR drop 3% per rail | VDD 0.70% (4.89 mV), VSS 0.52% (static, ideal supplies); SRAM columns 0.55% at worst | sign-off ir; SRAM columns by project check |
-| GDS, LEF abstract of the L | streamed; the abstract check passes | project checks |
+| Port-register clock skew 5% of the period | 45.2 ps at SS against 47.05 ps | sign-off clocks |
+| Routing with no overflow, clean detailed route | global route: 0 overflow; detailed route: two iterations, 39,761 router markers | global and detailed route |
+| DRC, LVS | DRC: 16 rules broken in the 106 windows checked; LVS: 822 shorts | sign-off drc, lvs |
+| Static IR drop 3% per rail | VDD 0.70% (4.90 mV), VSS 0.52% (static, ideal supplies); SRAM columns 0.55% at worst | sign-off ir; SRAM columns by project check |
+| GDS, LEF abstract of the L, Liberty, SPEF | streamed; the abstract check passes; Liberty at SS and FF and SPEF by `make handoff` (estimates: unfinished route, typical-only SRAM model) | project checks; hand-off views |
 
 The size is the main deviation from the plan: the block synthesizes to about
 2.2 times the estimated cell count, and the outline is 223.56 x 222.75 um. The
