@@ -121,6 +121,12 @@ $(HANDOFF_DIR)/eder_sre_%.lib: $(HANDOFF_DIR)/eder_sre.spef
 	HANDOFF_STEP=liberty HANDOFF_CORNER=$* HANDOFF_DB=$(FLOW_DIR)/final/eder_sre.odb HANDOFF_DIR=$(HANDOFF_DIR) \
 	  $(OPENROAD) scripts/handoff.tcl 2>&1 | tee $(FLOW_DIR)/logs/handoff_$*.log
 
+# The Liberty step must stop on a SPEF with one net cut out
+# (tests/probes/handoff_unannotated.sh).
+.PHONY: probe-handoff
+probe-handoff: $(HANDOFF_DIR)/eder_sre.spef
+	FLOW_DIR=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) THREADS=$(THREADS) bash tests/probes/handoff_unannotated.sh
+
 # whole sign-off: the flow from a clean checkout to the GDS and the LEF
 # abstract, the sign-off command in both modes at every corner, then the
 # project's own checks on the same layout. The checks run even after a

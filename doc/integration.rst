@@ -80,7 +80,9 @@ Hand-off views
 
 The Liberty session stops if any driver that has a load lacks extracted
 parasitics; drivers without a load (the clock tree's dummy loads and outputs
-that synthesis left unread, 508 on layout B) have no wire to extract.
+that synthesis left unread, 508 on layouts B and C) have no wire to extract. ``make probe-handoff`` cuts one loaded net out of a
+copy of the SPEF; on layout C the Liberty step then stopped, naming
+``_2013_/Y``.
 
 These views come from a layout that is not signed off (README, status): its
 detailed route is unfinished, so the SPEF and the Liberty timing describe a

@@ -73,6 +73,7 @@ NumPy, and KLayout. Only a SIGNOFF PASS from `signoff` counts as signed off.
 | `make synth floorplan pdn place cts groute droute final gds abstract` | The flow stages; each reruns only when its inputs' content changes |
 | `make signoff` | The flow from a clean checkout to the GDS and LEF abstract, the whole sign-off run (`--record`, `SIGNOFF_JOBS` jobs), then the project's own checks of the same layout (`make project-checks`) |
 | `make handoff` | The hand-off views in `build/flow/handoff`: GDS, LEF abstract, Liberty at SS and FF, the scan-inserted netlist, SPEF and both SDC files (doc/integration.rst) |
+| `make probe-handoff` | Cuts one net out of a copy of the hand-off SPEF and passes only if the Liberty step stops on it |
 | `make probe-scan-chains` | Cuts one scan chain in a copy of the placed database and passes only if both chain walkers fail on it (part of `make test`) |
 | `make bench`, `make mutants`, `make coverage` | Sign-off's function checks |
 | `make scan-shift x-check loop-paths` | The project's scan shift simulation, four-state reset check and loop-path report on the placed database |
