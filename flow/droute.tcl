@@ -84,11 +84,12 @@ global_connect
 set reports $::env(DROUTE_REPORTS)
 file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M4-M7
-# DROUTE_ITERATIONS is the router's last iteration, counted from 0. At this
-# size the first iteration took 35 to 40 minutes on 12 threads (40 GB) and
-# left 61,355 markers, mostly M2 end-of-line keep-outs, and the second went at
-# 10% in 7 minutes, so the first pass stops after one iteration to reach a
-# GDS; what is left shows in the sign-off's routing check.
+# DROUTE_ITERATIONS is the router's last iteration, counted from 0 (set in
+# flow/flow.mk). At this size each of the first two iterations takes 46 to
+# 50 minutes on 12 threads and peaks at 42 to 46 GB; on layout C they left
+# 90,810 and then 39,761 markers, mostly M2 end-of-line keep-outs and shorts
+# (runs/timing_repair.rst). The router is stopped early to reach a GDS; what
+# is left shows in the sign-off's routing check.
 set route_args [list -output_drc $reports/droute_drc.rpt -verbose 1 \
   -droute_end_iter $::env(DROUTE_ITERATIONS)]
 detailed_route {*}$route_args
