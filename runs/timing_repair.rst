@@ -166,7 +166,10 @@ Findings
 Clocks-only run
 ---------------
 
-TBD
+With the clocks row removed from signoff/pending,
+``signoff run signoff/eder_sre.toml --only clocks -j 12`` on the same views
+passed: 16 of 16 items, port skew at SS 45.2 ps on ``clk`` and 2.3 ps on
+``fabric_clk``, clock-pin slew at TT 50.4 ps against 60 ps.
 
 Open
 ----
