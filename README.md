@@ -22,8 +22,8 @@ to GDS with a LEF abstract of the L, and has a whole sign-off run in both
 modes at every corner (layout C, runs/timing_repair.rst). The block is **not
 signed off**. That run ended SIGNOFF FAIL only because the pending row for
 the clocks check matched nothing any more (port skew is now met); the row is
-removed, and every other failing check is OPEN with its row in
-`signoff/pending`. Open are the detailed route (markers, shorts, DRC, LVS),
+removed (a clocks-only run with the new list passes 16 of 16), and every
+other failing check is OPEN with its row in `signoff/pending`. Open are the detailed route (markers, shorts, DRC, LVS),
 hold at FF and TT by up to 6.5 ps, setup at two clock-gate enables by 9.6 ps,
 and slew at scan-enable pins after routing.
 
