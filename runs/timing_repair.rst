@@ -90,8 +90,8 @@ passed; routing, drc, lvs, slack and electrical are open; clocks failed only
 on its pending row, since nothing under ``eder_sre:clocks`` failed any more
 (``pending/*: nothing fails under the pending row eder_sre:clocks: remove the
 row``). The row is removed and the other rows carry layout C's figures; a
-clocks-only run with the new list is below. The figures are in
-runs/signoff.csv and the summary lines in runs/timing_repair_signoff.txt.
+clocks-only run and a second whole run with the new list are below. The
+figures are in runs/signoff.csv.
 
 ==========================  =========================  =========================
 Check                       layout B                   layout C
@@ -119,7 +119,7 @@ cell area                   16,545 um2                 16,658 um2
 ``report_design_area`` on the final databases gives 22,420 um2 for layout C
 and 22,307 um2 for layout B; runs/table.rst lists layout B at 22,163 um2,
 from a measure that its record does not name. The run table's row for layout
-C carries the sign-off's FAIL, which comes from the stale pending row alone.
+C carries the second run's OPEN.
 
 The metal-short counts of both layouts are summed from the routing check's
 ``Short`` items in its report.json; runs/routed_pass.rst gave 14,246 for
@@ -162,6 +162,16 @@ Findings
   the worst is now 45.2 ps at SS against 47.05 ps, on ``u_order_freq``, which
   the flow did not delay (the port-register search follows buffers only and
   found 66 of the sign-off's 130 port registers).
+
+Whole run with the new pending list
+-----------------------------------
+
+The whole run ``signoff run signoff/eder_sre.toml --record -j 12`` on the same
+views, with the pending list of commit 00b29a3, ended **SIGNOFF OPEN** after
+69 minutes (sharing the machine with the clocks-only run and a CI run): 23
+checks passed, and routing, drc, lvs, slack and electrical are open, each
+with its row. Its figures equal the first run's; the summary lines in
+runs/timing_repair_signoff.txt are from this run.
 
 Clocks-only run
 ---------------

@@ -20,16 +20,17 @@ The RTL is frozen with `LANES` = 6 and the outline fixed (doc/plan.rst, RTL
 freeze). The layout is detail-routed for two router iterations only, streamed
 to GDS with a LEF abstract of the L, and has a whole sign-off run in both
 modes at every corner (layout C, runs/timing_repair.rst). The block is **not
-signed off**. That run ended SIGNOFF FAIL only because the pending row for
-the clocks check matched nothing any more (port skew is now met); the row is
-removed (a clocks-only run with the new list passes 16 of 16), and every
-other failing check is OPEN with its row in `signoff/pending`. Open are the detailed route (markers, shorts, DRC, LVS),
+signed off**. Its first whole run ended SIGNOFF FAIL only because the pending
+row for the clocks check matched nothing any more (port skew is now met); with
+the row removed, the whole run again ends **SIGNOFF OPEN**, every failing
+check with its row in `signoff/pending`. Open are the detailed route (markers, shorts, DRC, LVS),
 hold at FF and TT by up to 6.5 ps, setup at two clock-gate enables by 9.6 ps,
 and slew at scan-enable pins after routing.
 
-All figures below come from layout C (flow scripts of commit 800959c; `make
-signoff SIGNOFF_JOBS=12`, whose sign-off run is `signoff run
-signoff/eder_sre.toml --record -j 12` on the views in `build/flow/final`;
+All figures below come from layout C (flow scripts of commit 800959c, built
+and checked by `make signoff SIGNOFF_JOBS=12`; the whole run `signoff run
+signoff/eder_sre.toml --record -j 12` on its views in `build/flow/final`,
+repeated with the pending list of commit 00b29a3, which ended SIGNOFF OPEN;
 figures in runs/signoff.csv, summary lines in runs/timing_repair_signoff.txt),
 unless a row names another run.
 
