@@ -1,22 +1,31 @@
-# eder_sre post-route ECO: hold, setup, slew and capacitance on extracted
-# parasitics, in rounds on the routed database
+# eder_sre post-route ECO: hold, setup, slew, capacitance and clock-pin slew
+# on extracted parasitics, in rounds on the routed database
 #
-# Reads $ECO_IN (the detail-routed database) and writes $ECO_OUT. Each round
-# extracts the layout with the sign-off's RC setup (OpenRCX with the
-# platform's rules and the sign-off's via resistances, one SPEF for both
-# corners), reports slack, and stops when setup at the slow corner and hold
-# at both corners are met with margin and no slew or capacitance limit is
-# broken. Otherwise it repairs, legalizes only the new and resized cells,
-# destroys the wires of every net whose pins changed, routes them globally
-# and in detail, and extracts again. A round that does not lower the failing
-# count stops the stage; ECO_ROUNDS caps the rounds.
+# flow/eco.sh runs the rounds, each step in a process of its own, since the
+# detailed router and the timer together would not fit in memory beside each
+# other (the router alone peaked at 45.1 GB on layout D):
+#
+#   ECO_STEP=check  reads $ECO_IN, extracts it with the sign-off's RC setup
+#                   (OpenRCX with the platform's rules and the sign-off's via
+#                   resistances, one SPEF for the three corners), and writes
+#                   the failing count to $ECO_REPORTS/round$ECO_ROUND.count.
+#                   With ECO_REPAIR=1 and something failing it repairs,
+#                   legalizes only the new and resized cells, destroys the
+#                   wires of every net whose pins changed, routes them
+#                   globally, and writes $ECO_OUT for the route step.
+#   ECO_STEP=route  reads $ECO_IN, routes the open nets in detail, places
+#                   fillers and writes $ECO_OUT.
+#
+# The failing count covers setup at SS, hold at FF, TT and SS in the
+# functional mode and with the scan enable free (the shift mode's scan and
+# enable paths), slew and capacitance with both test controls free, and clock
+# pins over the sign-off's clock-pin slew limit at TT (60 ps for this kit).
 #
 # Margins (ECO_HOLD_MARGIN, ECO_SETUP_MARGIN, in ps): the extraction here is
-# the sign-off's, and on layout C's routed database this session read setup
-# at SS -9.6 ps over 2 endpoints and hold at FF -6.5 ps over 22, exactly the
-# sign-off's figures. The margins therefore cover only the TT corner, which is
-# not loaded here (TT hold was 3.1 ps short where FF was 6.5 ps short), and
-# the router's detours after the repair, so 5 ps serves.
+# the sign-off's, and on layout C's routed database it read setup at SS
+# -9.6 ps over 2 endpoints and hold at FF -6.5 ps over 22, exactly the
+# sign-off's figures. The margins cover the router's detours after the
+# repair, so 5 ps serves.
 
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/final_settings.tcl
@@ -24,13 +33,43 @@ source flow/pre_droute.tcl
 
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
-set max_rounds $::env(ECO_ROUNDS)
 set reports $::env(ECO_REPORTS)
 file mkdir $reports
 
-define_corners slow fast
+set step $::env(ECO_STEP)
+set round $::env(ECO_ROUND)
+
+# route step: the open nets in detail, then fillers
+if {$step eq "route"} {
+  read_db $::env(ECO_IN)
+  source flow/route_layers.tcl
+  detailed_route -output_drc $reports/eco_drc_$round.rpt -drc_report_iter_step 1 -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
+  write_db $::env(ECO_OUT)
+  exit
+}
+if {$step ne "check"} {
+  error "eco: unknown step $step"
+}
+
+# The typical corner's libraries are the slow corner's at TT; the SRAM view
+# has one corner only.
+set typical_libs {}
+foreach lib $::env(SLOW_LIB_FILES) {
+  set tt [string map {_SS_ _TT_} $lib]
+  if {![file exists $tt]} {
+    error "eco: no typical library for $lib"
+  }
+  lappend typical_libs $tt
+}
+define_corners slow typical fast
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $lib
+}
+foreach lib $typical_libs {
+  read_liberty -corner typical $lib
 }
 foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
@@ -58,38 +97,45 @@ proc extract {tag} {
   set spef $reports/eco_$tag.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+  foreach corner {slow typical fast} {
+    read_spef -corner $corner $spef
+  }
   file delete $spef
 }
+
+# clock pins over the clock-pin slew limit at TT, and their leaf buffers
+source flow/clock_leaf.tcl
+set clock_slew_limit 55.0
 
 # Failing counts on the sign-off's terms: setup at the slow corner, hold at
 # both, in the functional mode and with the scan enable free (the shift
 # mode's scan paths), and slew and capacitance with both test controls free.
 proc eco_report {tag} {
-  global hold_margin setup_margin
+  global hold_margin setup_margin clock_slew_limit
   puts "eco: $tag"
   foreach clock {clk fabric_clk} {
     report_clock_slack $clock slow max
     report_clock_slack $clock fast min
+    report_clock_slack $clock typical min
     report_clock_slack $clock slow min
   }
   set setup [llength [find_timing_paths -path_delay max -scenes slow -slack_max [sta::time_ui_sta $setup_margin] -group_path_count 100000 -endpoint_path_count 1]]
   set hold 0
-  foreach corner {fast slow} {
+  foreach corner {fast typical slow} {
     incr hold [llength [find_timing_paths -path_delay min -scenes $corner -slack_max [sta::time_ui_sta $hold_margin] -group_path_count 100000 -endpoint_path_count 1]]
   }
   unset_case_analysis [get_ports scan_en]
-  foreach corner {fast slow} {
+  foreach corner {fast typical slow} {
     incr hold [llength [find_timing_paths -path_delay min -scenes $corner -slack_max [sta::time_ui_sta $hold_margin] -group_path_count 100000 -endpoint_path_count 1]]
   }
   unset_case_analysis [get_ports test_mode]
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-  puts [format "eco: %s: setup endpoints under %s ps %d, hold endpoints under %s ps %d (both modes, both corners), slew %d, capacitance %d" \
-    $tag $setup_margin $setup $hold_margin $hold $slew $cap]
-  return [expr {$setup + $hold + $slew + $cap}]
+  set clock_slew [llength [clock_slew_pins]]
+  puts [format "eco: %s: setup endpoints under %s ps %d, hold endpoints under %s ps %d (both modes, three corners), slew %d, capacitance %d, clock pins over %s ps at TT %d" \
+    $tag $setup_margin $setup $hold_margin $hold $slew $cap $clock_slew_limit $clock_slew]
+  return [expr {$setup + $hold + $slew + $cap + $clock_slew}]
 }
 
 # Setup slack at every clock gate's enable at the slow corner, worst first.
@@ -160,71 +206,63 @@ proc touched_nets {before} {
   return $touched
 }
 
-set route_args [list -output_drc $reports/eco_drc.rpt -verbose 1]
-
-extract round0
-set failing [eco_report "routed"]
-report_clock_gate_slack routed
-for {set round 1} {$round <= $max_rounds && $failing > 0} {incr round} {
-  set before [snapshot]
-  remove_fillers
-  global_route -start_incremental
-
-  # slew and capacitance with both test controls free, so that the scan
-  # enable tree and the clock gates' test pins are repaired on routed wires
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design -slew_margin 10 -cap_margin 10
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-
-  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -max_passes 10
-  # hold in the functional mode, then with the scan enable free, at both
-  # corners; setup is kept by repair_timing's own setup check
-  repair_timing -hold -hold_margin $hold_margin
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $hold_margin
-  set_case_analysis 0 [get_ports scan_en]
-
-  # Only new and resized cells move: the others are locked.
-  lassign $before nets insts
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $insts $name] && [dict get $insts $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  set touched [touched_nets $before]
-  foreach net $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco: round $round: [llength $touched] nets rerouted"
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
-  if {[file exists $reports/eco_congestion.rpt] && [file size $reports/eco_congestion.rpt] > 0} {
-    error "eco: round $round: incremental global route overflow, see $reports/eco_congestion.rpt"
-  }
-  detailed_route {*}$route_args
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-
-  extract round$round
-  set now [eco_report "round $round"]
-  if {$now >= $failing} {
-    puts "eco: round $round did not lower the failing count ($failing to $now); stopping"
-    set failing $now
-    break
-  }
-  set failing $now
+extract round$round
+set failing [eco_report "round $round"]
+report_clock_gate_slack round$round
+set file [open $reports/round$round.count w]
+puts $file $failing
+close $file
+if {$failing == 0 || !$::env(ECO_REPAIR)} {
+  exit
 }
-puts "eco: done, failing count $failing"
-report_clock_gate_slack final
+
+set before [snapshot]
+remove_fillers
+global_route -start_incremental
+
+# the tree's leaves first, since they move clock arrivals
+repair_clock_slew eco_clkbuf
+
+# slew and capacitance with both test controls free, so that the scan
+# enable tree and the clock gates' test pins are repaired on routed wires
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -max_passes 10
+# hold in the functional mode, then with the scan enable free, at the three
+# corners; setup is kept by repair_timing's own setup check
+repair_timing -hold -hold_margin $hold_margin
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+
+# Only new and resized cells move: the others are locked.
+lassign $before nets insts
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $insts $name] && [dict get $insts $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set touched [touched_nets $before]
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: round $round: [llength $touched] nets to route again"
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion_$round.rpt
+if {[file exists $reports/eco_congestion_$round.rpt] && [file size $reports/eco_congestion_$round.rpt] > 0} {
+  error "eco: round $round: incremental global route overflow, see $reports/eco_congestion_$round.rpt"
+}
 write_db $::env(ECO_OUT)

@@ -88,7 +88,7 @@ $(FLOW_DIR)/groute.sha: FORCE | $(FLOW_DIR)/cts.odb
 DROUTE_THREADS = 10
 
 $(FLOW_DIR)/droute.sha: FORCE | $(FLOW_DIR)/groute.odb $(FLOW_DIR)/final_settings.tcl
-	sha256sum $(FLOW_DIR)/groute.sha flow/droute.tcl flow/pre_droute.tcl flow/route_layers.tcl $(FLOW_DIR)/final_settings.tcl constraints/func.sdc > $@.new
+	sha256sum $(FLOW_DIR)/groute.sha flow/droute.tcl flow/clock_leaf.tcl flow/pre_droute.tcl flow/route_layers.tcl $(FLOW_DIR)/final_settings.tcl constraints/func.sdc > $@.new
 	echo 'threads $(DROUTE_THREADS)' >> $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
@@ -97,10 +97,10 @@ $(FLOW_DIR)/droute.sha: FORCE | $(FLOW_DIR)/groute.odb $(FLOW_DIR)/final_setting
 ECO_THREADS = 8
 ECO_HOLD_MARGIN = 5
 ECO_SETUP_MARGIN = 5
-ECO_ROUNDS = 3
+ECO_ROUNDS = 0
 
 $(FLOW_DIR)/eco.sha: FORCE | $(FLOW_DIR)/routed.odb
-	sha256sum $(FLOW_DIR)/droute.sha flow/eco.tcl flow/pre_droute.tcl flow/route_layers.tcl constraints/func.sdc > $@.new
+	sha256sum $(FLOW_DIR)/droute.sha flow/eco.sh flow/eco.tcl flow/clock_leaf.tcl flow/pre_droute.tcl flow/route_layers.tcl constraints/func.sdc > $@.new
 	echo 'threads $(ECO_THREADS) hold $(ECO_HOLD_MARGIN) setup $(ECO_SETUP_MARGIN) rounds $(ECO_ROUNDS)' >> $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
@@ -152,7 +152,7 @@ $(FLOW_DIR)/routed.odb: $(FLOW_DIR)/droute.sha
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.sha
 	FLOW_DIR=$(FLOW_DIR) ECO_IN=$(FLOW_DIR)/routed.odb ECO_OUT=$@ ECO_REPORTS=$(FLOW_DIR)/reports/eco \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) \
-	  openroad -no_init -exit -threads $(ECO_THREADS) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco.log
+	  ECO_THREADS=$(ECO_THREADS) bash flow/eco.sh 2>&1 | tee $(FLOW_DIR)/logs/eco.log
 
 $(FLOW_DIR)/final/eder_sre.odb: $(FLOW_DIR)/final.sha
 	FLOW_DIR=$(FLOW_DIR) FINAL_IN=$(FLOW_DIR)/eco.odb FINAL_DIR=$(FLOW_DIR)/final \

@@ -1,0 +1,102 @@
+Post-route ECO on layout D
+==========================
+
+This record covers the post-route ECO stage (``make eco``, ``flow/eco.sh``
+and ``flow/eco.tcl``) on layout D's routed database, which the record
+"Routability" describes. Every figure here is from ``make eco THREADS=8``
+with the flow scripts of the commit that adds this record.
+
+The stage in steps
+------------------
+
+The stage first ran as one OpenROAD process. Its check and repair use the
+timer with three corners and the extracted parasitics of the whole block;
+its routing step needs the detailed router, which alone peaked at 45.1 GB on
+this layout. Both would not fit in the machine's 48 GB together, so each
+round now runs two processes: a check step (extraction with the sign-off's
+RC setup, report, and with something failing the repair, legalization of the
+new and resized cells only, and incremental global route of the nets whose
+pins changed) and a route step (detailed route, fillers). ``flow/eco.sh``
+runs the rounds and keeps the database with the lowest failing count.
+
+The check step now loads the typical corner too (the slow corner's libraries
+at TT), since the sign-off judges hold at TT and clock-pin slew at TT, and it
+counts clock pins over 55 ps at TT (the sign-off's limit for this kit is
+60 ps). The first attempt stopped on a missing global declaration in the
+report after its extraction; the second is the run below.
+
+Round 0: the routed database
+----------------------------
+
+The extraction reproduced the partial sign-off run's figures exactly:
+
+========================  ===================================
+Item                      Round 0 (routed database)
+========================  ===================================
+setup, SS, ``clk``        +22.3 ps
+hold, FF, ``clk``         -9.8 ps, 115 endpoints
+hold, TT, ``clk``         -6.0 ps, 48 endpoints
+hold, SS, ``clk``         -3.3 ps, 6 endpoints
+``fabric_clk``            setup +542.0 ps; hold +8.7 ps at FF
+clock-gate enables, SS    46 timed, worst +65.3 ps
+failing count             412: 400 hold endpoints under 5 ps
+                          (both modes, three corners), 3 slew
+                          pins, 9 clock pins over 55 ps at TT
+========================  ===================================
+
+The nine clock pins: ``u_mixer/x_re[11]`` at 70.8 ps (the sign-off's one
+clock-pin miss), two other registers at 58.9 and 55.4 ps, and the clock
+gates of six SRAM columns at 59.2 to 119.5 ps. These registers and gates
+hang directly on branch nets of the tree, whose long wires set their slew;
+the sign-off's clock-pin count (12,728) leaves the 46 clock gates and the
+eight SRAMs out, so the gates' slews were not reported there. The repair
+put a buffer beside each group of such pins on one net, driving only them
+(five buffers).
+
+Then ``repair_design`` with both test controls free added 4 buffers for
+slew; setup needed nothing; hold in the functional mode found 288 endpoints
+(worst -9.8 ps) and inserted 327 buffers, and with ``scan_en`` free found 27
+more (worst -40.8 ps at ``u_jacobi/g_lane[4].u_rotation_lane/done_y``'s SE
+pin) and inserted 19. Legalization moved only the 363 new cells, by at most
+1.3 um. The wires of 688 nets were removed and routed again globally.
+
+Round 0's route step, and a second try
+--------------------------------------
+
+The detailed router, started in a process of its own on the repaired
+database, does not keep the existing wires as they are: it read all
+1,327,775 guides, its track assignment placed 1.05 million wires, and its
+first iteration routed every net again beside the wires already there. At
+60% of that iteration it counted 2,971,630 violations and 46.1 GB of memory,
+and the run was stopped there (34 minutes into the route step).
+
+A second try removed the guides of every net that still had its wires, so
+that only the 854 nets without wires were routed (6,420 guides, 4,892 wires
+in track assignment). The router's first iteration still worked over the
+whole die, and its memory rose to 37.1 GB by 20% of the iteration, on the
+way to the same limit; it was stopped too. No option of this router keeps a
+database's wires and routes only the open nets in a new process, and routing
+in the process that routed the block first would need the timer's and the
+extraction's memory beside the router's 40.4 GB at its end.
+
+So the ECO stage cannot route on this machine. It runs with
+``ECO_ROUNDS = 0``: one check on the sign-off's extraction, whose figures
+match the sign-off's, and no repair. The route step stays in
+``flow/eco.tcl`` and ``flow/eco.sh`` for a machine with the memory.
+
+Repair before detailed routing instead
+--------------------------------------
+
+The misses are therefore repaired before detailed routing, on global-route
+parasitics, with margins taken from layout D's pair of figures (layout E,
+``flow/droute.tcl``):
+
+- Hold: the global route read +9.6 ps at worst after the repair with 10 ps
+  of margin at FF, and the extraction -9.8 ps, so the global route's hold
+  slack was up to 19.4 ps optimistic. Layout E repairs hold with 25 ps of
+  margin at FF, TT and SS (the typical corner is now loaded), in the
+  functional mode and then with ``scan_en`` free, which covers the shift
+  mode's SE-pin misses.
+- Clock pins: each clock pin over 45 ps at TT on global-route parasitics
+  gets a leaf buffer of its own (``flow/clock_leaf.tcl``), against the
+  sign-off's 60 ps.
