@@ -6,22 +6,9 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/final_settings.tcl
 
-# The typical corner's libraries are the slow corner's at TT (the SRAM view
-# has one corner only): the sign-off judges hold and clock-pin slew at TT.
-set typical_libs {}
-foreach lib $::env(SLOW_LIB_FILES) {
-  set tt [string map {_SS_ _TT_} $lib]
-  if {![file exists $tt]} {
-    error "droute: no typical library for $lib"
-  }
-  lappend typical_libs $tt
-}
-define_corners slow typical fast
+define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $lib
-}
-foreach lib $typical_libs {
-  read_liberty -corner typical $lib
 }
 foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
@@ -56,16 +43,6 @@ repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 puts "droute: after repair, slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
 
-# clock pins over the clock-pin slew limit get a leaf buffer of their own
-# Layout D's routed database had nine clock pins over 55 ps at TT on the
-# sign-off's extraction (one register at 70.8 ps against the limit of 60 ps,
-# and the clock gates of six SRAM columns up to 119.5 ps), each hanging
-# directly on a long branch net of the tree. Global-route parasitics read
-# these slews low, so the limit here is 45 ps.
-source flow/clock_leaf.tcl
-set clock_slew_limit 45.0
-repair_clock_slew droute_clkbuf
-
 # port edits and timing repair, in the functional mode
 # The first whole sign-off run of layout B missed setup by 12.6 ps at two
 # clock-gate enables that global route had shown 3.4 ps clear, and hold at FF
@@ -82,21 +59,9 @@ detailed_placement
 for {set round 0} {$round < 4 && [delay_early_port_registers]} {incr round} {}
 buffer_scan_outputs
 repair_timing -setup -setup_margin 20 -skip_last_gasp -max_passes 10
-# Hold at the three corners in the functional mode, then with the scan enable
-# free (the shift mode's enable and scan paths). Layout D was repaired here at
-# FF only, in the functional mode, with 10 ps: global route then read +9.6 ps
-# at worst, and the sign-off's extraction of the routed layout -9.8 ps at FF,
-# -6.0 ps at TT and -3.3 ps at SS, and -49.3 ps at SE pins from scan_en in
-# the shift mode. The global route's hold slack was up to 19.4 ps optimistic,
-# so the margin is 25 ps.
-repair_timing -hold -hold_margin 25
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 25
-set_case_analysis 0 [get_ports scan_en]
+repair_timing -hold -hold_margin 10
 report_clock_slack clk slow max
 report_clock_slack clk fast min
-report_clock_slack clk typical min
-report_clock_slack clk slow min
 report_clock_slack fabric_clk slow max
 report_clock_slack fabric_clk fast min
 detailed_placement

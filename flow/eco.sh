@@ -15,6 +15,13 @@ step() {
   ECO_STEP=$1 ECO_ROUND=$2 ECO_IN=$3 ECO_OUT=$4 ECO_REPAIR=$5 \
     openroad -no_init -exit -threads "$ECO_THREADS" flow/eco.tcl
 }
+# With no rounds, one step checks the routed database and makes the swaps
+# that change no wire (flow/eco.tcl, base-layer ECO).
+if [ "$ECO_ROUNDS" -eq 0 ]; then
+  step swap 0 "$ECO_IN" "$ECO_OUT" 0
+  echo "round 0: $ECO_IN: failing $(cat "$ECO_REPORTS/round0.count"); after the swaps: failing $(cat "$ECO_REPORTS/swapped.count")" | tee -a "$ECO_REPORTS/rounds.txt"
+  exit 0
+fi
 db=$ECO_IN
 best_db=
 best=

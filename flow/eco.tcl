@@ -50,7 +50,7 @@ if {$step eq "route"} {
   write_db $::env(ECO_OUT)
   exit
 }
-if {$step ne "check"} {
+if {$step ne "check" && $step ne "swap"} {
   error "eco: unknown step $step"
 }
 
@@ -152,6 +152,156 @@ proc report_clock_gate_slack {tag} {
   puts "eco: $tag: [llength $enables] clock-gate enables, [llength $lines] timed, worst: [lindex $lines 0]"
 }
 
+# Base-layer ECO: threshold-voltage swaps, which leave every wire valid
+# The kit's L and SL cells have the same outline, pins and obstructions in
+# their LEF views (they differ only in the implant layers), so a swap between
+# them changes no routing, and the extraction stays valid.
+proc vt_partner {master to} {
+  if {$to eq "SL" && [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} partner]} {
+    return $partner
+  }
+  if {$to eq "L" && [regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} partner]} {
+    return $partner
+  }
+  return ""
+}
+
+# the cell that drives a pin's net, or "" for a port
+proc net_driver_cell {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return ""
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    return [get_cells -of_objects $driver]
+  }
+  return ""
+}
+
+# Pins over their slew limit with both test controls free, from the timer's
+# own report; every violating line must be read.
+proc slew_violators {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set count [sta::max_slew_violation_count]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[string match "*VIOLATED*" $line]} {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} [string trim $line] -> name]} {
+        error "eco: cannot read slew line: $line"
+      }
+      lappend pins $name
+    }
+  }
+  if {[llength $pins] != $count} {
+    error "eco: read [llength $pins] slew violators, the timer counts $count"
+  }
+  return $pins
+}
+
+# Swap the driver of each pin to SL, the stronger flavour.
+proc strengthen_drivers {pins what} {
+  set swapped 0
+  foreach name $pins {
+    set cell [net_driver_cell [get_pins $name]]
+    if {$cell eq ""} {
+      puts "eco: $what: $name has no driving cell"
+      continue
+    }
+    set master [get_property $cell ref_name]
+    set partner [vt_partner $master SL]
+    if {$partner eq ""} {
+      puts "eco: $what: driver [get_full_name $cell] of $name is $master, no stronger flavour"
+      continue
+    }
+    replace_cell [get_full_name $cell] $partner
+    puts "eco: $what: [get_full_name $cell] $master to $partner for $name"
+    incr swapped
+  }
+  return $swapped
+}
+
+# Worst setup slack through a cell's outputs, in ps.
+proc cell_setup_slack {cell} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Hold endpoints under the margin, at the three corners, in the functional
+# mode and with the scan enable free.
+proc hold_paths {} {
+  global hold_margin
+  set paths {}
+  foreach free {0 1} {
+    if {$free} {
+      unset_case_analysis [get_ports scan_en]
+    }
+    foreach corner {fast typical slow} {
+      foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max [sta::time_ui_sta $hold_margin] -group_path_count 100000 -endpoint_path_count 1] {
+        set cells {}
+        foreach point [get_property $path points] {
+          set cell [get_cells -quiet -of_objects [get_property $point pin]]
+          if {$cell ne "" && [lsearch -exact $cells [get_full_name $cell]] < 0} {
+            lappend cells [get_full_name $cell]
+          }
+        }
+        lappend paths [list [get_full_name [get_property $path endpoint]] [get_property $path slack] $cells]
+      }
+    }
+    if {$free} {
+      set_case_analysis 0 [get_ports scan_en]
+    }
+  }
+  return $paths
+}
+
+# Slow the SL cells on failing hold paths to L, where setup keeps its margin.
+proc slow_hold_paths {} {
+  global setup_margin
+  set tried [dict create]
+  set swapped 0
+  for {set pass 1} {$pass <= 5} {incr pass} {
+    set changed 0
+    set paths [hold_paths]
+    foreach path $paths {
+      lassign $path endpoint slack cells
+      foreach name $cells {
+        if {[dict exists $tried $name]} {
+          continue
+        }
+        dict set tried $name 1
+        set cell [get_cells $name]
+        set master [get_property $cell ref_name]
+        set partner [vt_partner $master L]
+        if {$partner eq ""} {
+          continue
+        }
+        replace_cell $name $partner
+        if {[cell_setup_slack $cell] < $setup_margin} {
+          replace_cell $name $master
+        } else {
+          incr changed
+        }
+      }
+    }
+    puts "eco: hold pass $pass: [llength $paths] paths under the margin, $changed cells slowed to L"
+    incr swapped $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $swapped
+}
+
 # A net's pins as a sorted list, for finding the nets that a repair touched.
 proc net_pins {net} {
   set pins {}
@@ -212,6 +362,19 @@ report_clock_gate_slack round$round
 set file [open $reports/round$round.count w]
 puts $file $failing
 close $file
+if {$step eq "swap"} {
+  set electrical [strengthen_drivers [slew_violators] slew]
+  set clock [strengthen_drivers [lmap item [clock_slew_pins] {get_full_name [lindex $item 0]}] clock]
+  set hold [slow_hold_paths]
+  puts "eco: base-layer ECO: $electrical drivers for slew and $clock clock drivers to SL, $hold cells on hold paths to L"
+  set failing [eco_report "after the swaps"]
+  report_clock_gate_slack swapped
+  set file [open $reports/swapped.count w]
+  puts $file $failing
+  close $file
+  write_db $::env(ECO_OUT)
+  exit
+}
 if {$failing == 0 || !$::env(ECO_REPAIR)} {
   exit
 }
