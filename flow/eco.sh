@@ -18,7 +18,9 @@ step() {
 # With no rounds, one step checks the routed database and makes the swaps
 # that change no wire (flow/eco.tcl, base-layer ECO).
 if [ "$ECO_ROUNDS" -eq 0 ]; then
-  step swap 0 "$ECO_IN" "$ECO_OUT" 0
+  step swap 0 "$ECO_IN" "$work/swaps.txt" 0
+  export ECO_SWAPS=$work/swaps.txt
+  step apply 0 "$ECO_IN" "$ECO_OUT" 0
   echo "round 0: $ECO_IN: failing $(cat "$ECO_REPORTS/round0.count"); after the swaps: failing $(cat "$ECO_REPORTS/swapped.count")" | tee -a "$ECO_REPORTS/rounds.txt"
   exit 0
 fi

@@ -50,6 +50,48 @@ if {$step eq "route"} {
   write_db $::env(ECO_OUT)
   exit
 }
+# apply step: the swap step's list of cell swaps, in order, on $ECO_IN, whose
+# wires stay as the router wrote them
+if {$step eq "apply"} {
+  read_db $::env(ECO_IN)
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  # The list names instances as the timer does; the database escapes a
+  # divider or bracket that is part of a name (the tree's buffers carry
+  # their net's name, as in clkbuf_4_7__f_u_covariance\/gclk).
+  set index [dict create]
+  foreach inst [$block getInsts] {
+    set key [string map [list "\\/" "/" "\\\[" "\[" "\\\]" "\]"] [$inst getName]]
+    if {[dict exists $index $key]} {
+      error "eco: two instances read as $key"
+    }
+    dict set index $key $inst
+  }
+  set file [open $::env(ECO_SWAPS)]
+  set count 0
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] != 2} {
+      error "eco: cannot read swap line: $line"
+    }
+    lassign $line name master
+    set inst [expr {[dict exists $index $name] ? [dict get $index $name] : "NULL"}]
+    set new [$db findMaster $master]
+    if {$inst eq "NULL" || $new eq "NULL"} {
+      error "eco: no instance $name or master $master"
+    }
+    if {![$inst swapMaster $new]} {
+      error "eco: $name could not take $master"
+    }
+    incr count
+  }
+  close $file
+  puts "eco: $count swaps applied"
+  write_db $::env(ECO_OUT)
+  exit
+}
 if {$step ne "check" && $step ne "swap"} {
   error "eco: unknown step $step"
 }
@@ -166,6 +208,14 @@ proc vt_partner {master to} {
   return ""
 }
 
+# Every swap is kept, in order, for the apply step.
+set swaps {}
+proc swap_cell {name master} {
+  global swaps
+  replace_cell $name $master
+  lappend swaps [list $name $master]
+}
+
 # the cell that drives a pin's net, or "" for a port
 proc net_driver_cell {pin} {
   set net [get_nets -quiet -of_objects $pin]
@@ -217,7 +267,7 @@ proc strengthen_drivers {pins what} {
       puts "eco: $what: driver [get_full_name $cell] of $name is $master, no stronger flavour"
       continue
     }
-    replace_cell [get_full_name $cell] $partner
+    swap_cell [get_full_name $cell] $partner
     puts "eco: $what: [get_full_name $cell] $master to $partner for $name"
     incr swapped
   }
@@ -285,9 +335,9 @@ proc slow_hold_paths {} {
         if {$partner eq ""} {
           continue
         }
-        replace_cell $name $partner
+        swap_cell $name $partner
         if {[cell_setup_slack $cell] < $setup_margin} {
-          replace_cell $name $master
+          swap_cell $name $master
         } else {
           incr changed
         }
@@ -372,7 +422,14 @@ if {$step eq "swap"} {
   set file [open $reports/swapped.count w]
   puts $file $failing
   close $file
-  write_db $::env(ECO_OUT)
+  # The extraction rewrote every wire's encoding in this session's database
+  # (a layout written from it lost 23 wire shapes on their way to the GDS),
+  # so the swaps are applied to the routed database in a new process.
+  set file [open $::env(ECO_OUT) w]
+  foreach swap $swaps {
+    puts $file [join $swap " "]
+  }
+  close $file
   exit
 }
 if {$failing == 0 || !$::env(ECO_REPAIR)} {

@@ -84,19 +84,94 @@ So the ECO stage cannot route on this machine. It runs with
 match the sign-off's, and no repair. The route step stays in
 ``flow/eco.tcl`` and ``flow/eco.sh`` for a machine with the memory.
 
-Repair before detailed routing instead
---------------------------------------
+Repair before detailed routing, with wider margins (layout E, stopped)
+----------------------------------------------------------------------
 
-The misses are therefore repaired before detailed routing, on global-route
-parasitics, with margins taken from layout D's pair of figures (layout E,
-``flow/droute.tcl``):
+The misses were then to be repaired before detailed routing, on
+global-route parasitics, with margins taken from layout D's pair of figures:
+global route read +9.6 ps at worst after the repair with 10 ps of margin at
+FF, and the extraction -9.8 ps, so the global route's hold slack was up to
+19.4 ps optimistic. ``flow/droute.tcl`` was changed to load the typical
+corner, give every clock pin over 45 ps at TT a leaf buffer, and repair hold
+with 25 ps of margin at the three corners, in the functional mode and then
+with ``scan_en`` free.
 
-- Hold: the global route read +9.6 ps at worst after the repair with 10 ps
-  of margin at FF, and the extraction -9.8 ps, so the global route's hold
-  slack was up to 19.4 ps optimistic. Layout E repairs hold with 25 ps of
-  margin at FF, TT and SS (the typical corner is now loaded), in the
-  functional mode and then with ``scan_en`` free, which covers the shift
-  mode's SE-pin misses.
-- Clock pins: each clock pin over 45 ps at TT on global-route parasitics
-  gets a leaf buffer of its own (``flow/clock_leaf.tcl``), against the
-  sign-off's 60 ps.
+On the global route that layouts D and E share, the leaf-buffer step found
+the same pins as the extraction, with higher slews (``u_mixer/x_re[11]`` at
+89.3 ps against the extraction's 70.8 ps) and inserted seven buffers; setup
+needed 19 buffers and 13 resized cells. The hold repair then found 10,729
+endpoints under 25 ps (layout D's repair with 10 ps found 608) and added
+about 950 buffers in its first 20 minutes, one pass and one legalization at
+a time. At that rate it would have taken hours before routing could start,
+and ten thousand more buffers in the Jacobi lanes would have undone part of
+the routability work, so the run was stopped and ``flow/droute.tcl`` went
+back to layout D's version. The hold margin that this flow can afford
+before routing lies well under 25 ps; where the remaining tail lies between
+10 and 25 ps was not measured.
+
+Base-layer ECO on layout D
+--------------------------
+
+What the routed layout allows without rerouting is a change of threshold
+voltage: the kit's L and SL cells have the same outline, pins and
+obstructions in their LEF views and differ only in implant layers, which
+was compared macro by macro for all 212 cells. So the ECO stage now checks
+the routed database and makes only such swaps (``ECO_ROUNDS = 0``, the
+``swap`` step of ``flow/eco.tcl``), on the extraction of round 0:
+
+- the drivers of the three slew pins and of the clock pins over 55 ps at
+  TT to SL: two slew drivers and five clock-branch drivers were at L
+  (the others already at SL);
+- the SL cells on hold paths under 5 ps to L, one cell at a time, kept only
+  where the worst setup slack through the cell stays at 5 ps or more: 100
+  cells in the first pass, none in the second.
+
+========================  =====================  =====================
+Item                      Before the swaps       After the swaps
+========================  =====================  =====================
+setup, SS                 +22.3 ps               +22.3 ps
+hold, FF                  -9.8 ps, 115           -8.2 ps, 88
+hold, TT                  -6.0 ps, 48            -5.9 ps, 24
+hold, SS                  -3.3 ps, 6             -3.3 ps, 4
+hold endpoints under 5    400                    294
+ps (both modes, three
+corners)
+slew over 320 ps          3 pins                 3 pins
+clock pins over 55 ps     9                      8
+at TT
+========================  =====================  =====================
+
+The swaps moved every figure the right way and closed none. The slew pins'
+drivers are BUFx24, the largest buffer, and their wires set the slew; the
+clock register ``u_mixer/x_re[11]`` read about 68 ps at TT after its branch
+driver went to SL (on the hand-off SPEF, whose via resistances are the
+platform's); and most failing hold paths start at flops at L already or run
+through no SL cell.
+
+The first whole run on the swapped layout
+-----------------------------------------
+
+The first layout with the swaps was written by the same OpenROAD session
+that had extracted it. ``make signoff`` on it (commit c5bb839) passed lock,
+rebuilt, size, placement, structure, design, bench (15 of 15), grid, equiv,
+coverage, macros and mutants, and then failed LVS: 23 wires, vias or pins
+of the database were missing from the GDS, all on M2 (the first at 214.314,
+5.517 um). Layout D's own views had passed the same check. The two DEF
+files show why: 126,385 of 126,551 nets had their routing written
+differently, since the extraction rewrites each wire's encoding in the
+session's database, and some shapes did not survive the way from that DEF
+to the GDS. The run was stopped. The swap step now writes its list of swaps
+(instance and new cell, in order), and an apply step in a new process makes
+them on the routed database as the router wrote it (``flow/eco.sh``). The
+repair rounds' check step, which is not used here, still writes its repaired
+database from the session that extracted it, and would need the same care.
+
+What limits the three classes
+-----------------------------
+
+Each of hold, slew and clock-pin slew needs a new cell and its wires on the
+routed layout, or margins before routing that cost more buffers than the
+routing can carry. With this router, a post-route cell and its wires mean a
+new detailed route of the whole block in a process of its own, which does
+not fit in the machine's memory beside the existing wires; the rows in
+signoff/pending carry the best figures.

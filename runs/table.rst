@@ -1,17 +1,26 @@
 Runs
 ====
 
-=================================  ===========================  =========  ============  ==========  =======  =====================  =====  ===============
-Run                                Stage reached                WNS clk    WNS fabric    TNS         Hold     Overflow               DRC    Area
-=================================  ===========================  =========  ============  ==========  =======  =====================  =====  ===============
-first_synthesis (8 lanes)          synthesis                    \-         \-            \-          \-       \-                     \-     16,231 um2 cells
-timing-driven placement (8 lanes)  stopped in global placement  \-         \-            \-          \-       \-                     \-     \-
-first_placement (6 lanes)          detailed placement           +12.3 ps   +548.9 ps     0           \-       222 tiles (0.15%)      \-     21,379 um2, 53.6%
-SRAM gates on gate tree (6 lanes)  stopped in hold repair       -55.1 ps   +539.1 ps     -1,550 ps   -303 ps  \-                     \-     \-
-first_clock_tree (6 lanes)         global route                 -83.7 ps   +534.9 ps     -3,515 ps   -61 ps   0                      \-     22,174 um2
-first_full_pass (6 lanes)          global route                 +1.3 ps    +536.6 ps     0           -162 ps  0                      \-     22,248 um2
-routed_pass A (6 lanes)            whole sign-off run, FAIL     -76.3 ps   \-            -1,227 ps   -156 ps  0                      17     22,183 um2
-routed_pass B (6 lanes)            whole sign-off run, OPEN     -12.6 ps   met           -14 ps      -34 ps   0                      19     22,163 um2
-timing_repair C (6 lanes)          whole sign-off run, OPEN     -9.6 ps    met           -18 ps      -6.5 ps  0                      16     22,420 um2
-routability D (6 lanes)            partial sign-off, no ECO     +22.3 ps   met           0           -9.8 ps  0                      0      16,938 um2 cells
-=================================  ===========================  =========  ============  ==========  =======  =====================  =====  ===============
+=================================  ===========================  ==========  ==========  =========  ==========  =================  ===========  =================
+Run                                Stage reached                WNS clk     WNS fabric  TNS        Hold        Overflow           DRC          Area
+=================================  ===========================  ==========  ==========  =========  ==========  =================  ===========  =================
+first_synthesis (8 lanes)          synthesis                    \-          \-          \-         \-          \-                 \-           16,231 um2 cells
+timing-driven placement (8 lanes)  stopped in global placement  \-          \-          \-         \-          \-                 \-           \-
+first_placement (6 lanes)          detailed placement           +12.3 ps    +548.9 ps   0          \-          222 tiles (0.15%)  \-           21,379 um2, 53.6%
+SRAM gates on gate tree (6 lanes)  stopped in hold repair       -55.1 ps    +539.1 ps   -1,550 ps  -303 ps     \-                 \-           \-
+first_clock_tree (6 lanes)         global route                 -83.7 ps    +534.9 ps   -3,515 ps  -61 ps      0                  \-           22,174 um2
+first_full_pass (6 lanes)          global route                 +1.3 ps     +536.6 ps   0          -162 ps     0                  \-           22,248 um2
+routed_pass A (6 lanes)            whole sign-off run, FAIL     -76.3 ps    \-          -1,227 ps  -156 ps     0                  17           22,183 um2
+routed_pass B (6 lanes)            whole sign-off run, OPEN     -12.6 ps    met         -14 ps     -34 ps      0                  19           22,163 um2
+timing_repair C (6 lanes)          whole sign-off run, OPEN     -9.6 ps     met         -18 ps     -6.5 ps     0                  16           22,420 um2
+routability D (6 lanes)            partial sign-off, no ECO     +22.3 ps    met         0          -9.8 ps     0                  0            16,938 um2 cells
+ECO route step (D)                 stopped in detailed route    +22.3 ps    met         0          -9.8 ps     0                  2,971,630 *  \-
+layout E, hold margin 25 ps        stopped in hold repair       +2.1 ps *   \-          0          -27.6 ps *  0                  \-           \-
+D, swaps in extracted session      sign-off stopped, LVS fail   +22.3 ps *  met         0          -8.2 ps *   0                  \-           \-
+=================================  ===========================  ==========  ==========  =========  ==========  =================  ===========  =================
+
+Rows marked * read differently: the ECO route step's DRC column is the
+router's marker count at 60% of its first iteration, and layout E's figures
+are from global route before its hold repair, and the stopped sign-off run's
+timing figures are the ECO stage's check on the same extraction. The three
+rows are recorded in runs/post_route_eco.rst.
