@@ -44,8 +44,8 @@ reason = "FIFO words are read only behind the synchronized crossing pointer"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "fabric_rst_n"]
-modes = ["func"]
-reason = "each reset passes a reset_sync and a sync_2ff in every domain that uses it"
+modes = ["func", "shift"]
+reason = "each reset passes a reset_sync and a sync_2ff in every domain that uses it; the shift mode times the same synchronizers, now that its SDC leaves scan_en free"
 
 # generated views kept in views/ (make views), equal to the ones that make
 # abstract and make handoff build
