@@ -10,10 +10,12 @@ records are in the interface description, and the function is in the design
 plan.
 
 The block is not signed off (see Open). Unless another run is named, the
-figures here come from layout C's whole sign-off run, the second one, which ran
-with the pending list of commit 00b29a3 on the views that ``make signoff`` built
-from the flow scripts of commit 800959c and ended SIGNOFF OPEN. The run record
-is "Timing repair before detailed routing (layout C)". Figures that rest on the
+figures here come from the whole sign-off run of release 1.0: layout D after
+its base-layer ECO, ``make signoff`` on the configuration of commit 878b365,
+which ended SIGNOFF OPEN (the records "Routability of the Jacobi storage
+(layout D)" and "Post-route ECO on layout D"). Figures marked C come from
+layout C's whole run (the record "Timing repair before detailed routing
+(layout C)"). Figures that rest on the
 typical-only SRAM model are marked as estimates.
 
 Outline and pins
@@ -40,7 +42,7 @@ Supply pins         VDD on 10 and VSS on 11 vertical straps on M9
 
 The pins face the blocks that they connect to. The peak pins are split over the
 two notch edges near its inner corner. The positions are in the LEF abstract, and
-the pin layers below are those of layout C's abstract.
+the pin layers below are those of the release's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -104,9 +106,8 @@ The fabric clock can be stopped while ``det_valid`` is low. The block then fills
 the FIFO (16 records in the array and one in the output register), pairing waits,
 and ``pk_ready`` falls once the peak and order queues are full.
 
-The skew of the port registers is 45.2 ps on ``clk`` and 2.3 ps on ``fabric_clk``
-at SS (layout C's clocks-only run), within 5% of each period (47.05 ps on
-``clk``).
+The skew of the port registers is 43.2 ps on ``clk`` and 3.1 ps on ``fabric_clk``
+at SS, within 5% of each period (47.05 ps on ``clk``).
 
 Resets
 ------
@@ -277,12 +278,12 @@ more than half of the total.
 =====================  =========================================================
 Group                  Power
 =====================  =========================================================
-clock network          5.92 mW
+clock network          5.89 mW
 sequential cells       6.77 mW
-combinational cells    7.06 mW
+combinational cells    7.17 mW
 SRAMs                  25.22 mW, the assumed 3 mW for each of the eight and
                        1.22 mW of Liberty power (estimate)
-total                  44.97 mW (estimate)
+total                  45.05 mW (estimate)
 =====================  =========================================================
 
 The static drop is computed at that power with ideal supplies on the block's M9
@@ -292,9 +293,9 @@ of each rail.
 =====================  ============================================  ============
 Rail                   Static drop                                   Run
 =====================  ============================================  ============
-VDD                    0.70% (4.90 mV), estimate                     whole run
-VSS                    0.52% (3.64 mV), estimate                     whole run
-SRAM columns           0.55% at worst, estimate                      project
+VDD                    1.34% (9.41 mV), estimate                     whole run
+VSS                    1.12% (7.86 mV), estimate                     whole run
+SRAM columns           0.87% at worst, estimate                      project
                                                                      checks
 =====================  ============================================  ============
 
@@ -309,7 +310,7 @@ and the sign-off use at every corner. Both SDC files derate its cells by 10% in
 place of 5% to allow for this. Figures that rest on the macro's timing or power
 are therefore estimates: the slack of paths into and out of the SRAMs, the power
 and static drop above, and the SRAM arcs of the hand-off Liberty models. The
-worst setup and hold paths of layout C do not pass through an SRAM.
+worst setup and hold paths of release 1.0 do not pass through an SRAM.
 
 Gate-level simulation of the block needs the project's model of the macro
 (``tests/models/fakeram_256x64.sv``), which overwrites the word on a write,
@@ -347,7 +348,7 @@ clocks the same 10 ns waveform, so the tester drives them in phase, as the scan
 shift simulation does. Loading or unloading the longest chain takes 842 shift
 cycles, which is 8.42 us at 100 MHz.
 
-The chain lengths are those of layout C's project checks. The scan shift
+The chain lengths are those of the release run's project checks. The scan shift
 simulation in the same checks passed on all 16 chains of the final netlist, with
 ``test_mode`` and ``scan_en`` high, both resets high and both clocks at 10 ns. No
 capture simulation has been run, and no test patterns have been generated.
@@ -355,30 +356,31 @@ capture simulation has been run, and no test patterns have been generated.
 Open
 ----
 
-The block is not signed off. Layout D, routed with no router violation, has
-had a partial sign-off run before its post-route ECO stage (the record
-"Routability of the Jacobi storage (layout D)"); the figures elsewhere in these
-notes still come from layout C's whole run unless marked D. On layout D these
-checks are open:
+The block is not signed off. Release 1.0's whole sign-off run ends SIGNOFF
+OPEN: 26 checks pass, routing, DRC and LVS among them, and three are open
+under their rows in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - Check
-     - Layout D, before the ECO stage
+     - Release 1.0 (layout D after its base-layer ECO)
    * - slack, hold
-     - -9.8 ps at FF over 115 endpoints (TT -6.0 ps, SS -3.3 ps); in
-       ``shift``, -49.3 ps at SS over 31 SE pins, since ``scan_en`` is timed
-       from its port there
+     - -8.2 ps at FF over 88 endpoints, -5.9 ps at TT over 24, -3.3 ps at SS
+       over 4 (``func``); in ``shift``, -51.8 ps at SS over 32 SE pins, since
+       ``scan_en`` is timed from its port with a 0 ns minimum input delay
    * - electrical
-     - 3 pins over 320 ps of slew (worst 343.5 ps)
+     - 3 pins over 320 ps of slew (worst 341.4 ps at SS)
    * - clocks
-     - one clock pin at 70.8 ps of slew at TT against 60 ps
+     - one clock pin, ``u_mixer/x_re[11]``, at 67.95 ps of slew at TT against
+       60 ps
 
-Setup is met at every corner (SS +22.3 ps), the routing, DRC and LVS checks pass, and the static drop
-with the block's 10.8 um M5 and M6 straps is 1.33% on VDD and 1.10% on VSS.
-The views in views/ and the LEF abstract are still those of layout C.
+Setup is met at every corner (SS +22.3 ps). For the SoC, the shift-mode miss
+means that ``scan_en`` must reach the block at least 52 ps after the clock's
+mean arrival at SS, or be driven from a register on the falling edge of the
+test clock, until the block is repaired. The records "Post-route ECO on
+layout D" and the release note (Pending rows) say what limits each class.
 
 Hand-off views
 --------------
@@ -398,7 +400,7 @@ Hand-off views
 
 The Liberty session stops if any driver that has a load lacks extracted
 parasitics; drivers without a load (the clock tree's dummy loads and outputs
-that synthesis left unread, 508 on layouts B and C) have no wire to extract. ``make probe-handoff`` cuts one loaded net out of a
+that synthesis left unread, 508 on layouts B and C and 536 on the release) have no wire to extract. ``make probe-handoff`` cuts one loaded net out of a
 copy of the SPEF; on layout C the Liberty step then stopped, naming
 ``_2013_/Y``.
 
@@ -417,8 +419,9 @@ The LEF abstract and both Liberty models are also kept in the repository, in
 ``views/``, each with a first comment line that names its generator. ``make
 views`` copies them there from the flow's final views, and the sign-off's
 rebuilt check holds each committed copy equal to the one that the flow builds.
-``make signoff`` builds the abstract but not the Liberty models, so ``make
-handoff`` must run before it. The copies now in ``views/`` come from layout C.
+``make signoff`` builds the abstract and both Liberty models before the
+sign-off run. The copies now in ``views/`` come from layout D after its
+base-layer ECO.
 
 Two checks compare the committed views with the final layout, and neither
 rebuilds anything:

@@ -475,9 +475,10 @@ The worst loops are the angle unit's double micro-rotation (two variable shifts,
 three-input add and the sign) and the lane's micro-rotation with its direction bit.
 Both must close at 941 ps with no exception, which needs prefix adders.
 
-Measured on layout D at SS, with propagated clocks and the sign-off's extracted
-parasitics (project checks on its partial sign-off run, before the post-route
-ECO stage), each loop's worst path is a shift, an add or subtract and the sign
+Measured at SS on release 1.0 (layout D after its base-layer ECO), with
+propagated clocks and the sign-off's extracted parasitics (the project checks
+of the release run; the partial run on layout D before the ECO gave the same
+figures), each loop's worst path is a shift, an add or subtract and the sign
 decision, and all of them close:
 
 ==========  =====  ==========  ==========  =====  ==========

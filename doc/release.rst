@@ -42,7 +42,49 @@ the routed databases and every log. ``make handoff`` rebuilds them.
 The sign-off run
 ----------------
 
-@RUN@
+``make signoff SIGNOFF_JOBS=12 THREADS=8`` ran on the build folder in which
+each stage had been made from the committed scripts (the flow from synthesis
+to the routed database was not run again: about five hours on this machine).
+It rebuilt the final views, GDS, LEF abstract and both Liberty models from
+the ECO stage's database, then ran ``signoff run signoff/eder_sre.toml
+--record -j 12`` on the configuration of commit 878b365, which took 39
+minutes and ended:
+
+    SIGNOFF OPEN eder_sre (not signed off): 26 passed; open: slack, clocks,
+    electrical; not applicable: frozen, antenna, levels, faults, record
+
+The summary lines are in runs/release_signoff.txt and the figures in
+runs/signoff.csv. ``signoff run --release`` was not run, since nothing may be
+open for it.
+
+=====================  =======================================================
+Deliverable            Figure (release run unless named)
+=====================  =======================================================
+Cycles per detection   27,476 at six lanes, 164,856 lane cycles against the
+                       goal of 192,000 (bench and goals checks)
+Power at the workload  45.05 mW at TT in ``func`` (clock 5.89, sequential
+                       6.77, combinational 7.17, SRAMs 25.22 mW, mostly the
+                       assumed 3 mW each; an estimate)
+Static drop            VDD 1.34%, VSS 1.12%; SRAM columns 0.87% at worst
+                       (project checks); estimates
+Loop paths             angle units +109.4 to +118.7 ps, lanes +170.1 to +206.2
+                       ps at SS on the sign-off's parasitics, no exception
+                       (project checks; design plan, Clocking)
+Setup                  met at every corner, SS +22.3 ps
+Hold                   open (Pending rows)
+Routing, DRC, LVS      pass (0 router violations; DRC deck 258 rules; LVS by
+                       tracing metal and vias to the cells' pins)
+=====================  =======================================================
+
+The project's checks (``make project-checks``) then ran on the same views
+and parasitics, and all passed: utilization 56.9% of the L core, notch empty
+and obstructed on M1 to M9, pins on their edges, SRAM columns mirrored, 16
+chains (842 to 843 ``clk`` flops, 86 ``fabric_clk``), signals on M7 and
+below, SLVT 23.3% of 126,286 cells, loop paths (worst +109.4 ps), SRAM column
+drop 0.87% at worst, scan shift through all 16 chains, no control output
+unknown after reset, and the abstract's outline, obstructions, 207 pins and
+supplies. Its clock-slew check has nothing to judge, since neither SDC
+limits clock-path slew, and says so (N/A).
 
 Hand-off views and their checks
 -------------------------------
@@ -60,7 +102,24 @@ Pending rows
 Each row of ``signoff/pending`` names a check that is open, with its best
 figure and what limits it:
 
-@PENDING@
+=========================  ===================================================
+Row                        Reason (abridged; the full text is in the file)
+=========================  ===================================================
+``eder_sre:slack``         hold at FF -8.2 ps over 88 endpoints, TT -5.9 ps
+                           over 24, SS -3.3 ps over 4 (``func``); in
+                           ``shift`` -51.8 ps at SS over 32 SE pins from
+                           ``scan_en``. Three attempts missed: pre-route repair
+                           with 10 ps at FF, post-route repair with rerouting
+                           (out of memory), pre-route repair with 25 ps at
+                           three corners (stopped, 10,729 endpoints);
+                           threshold-voltage swaps gained 1.6 ps at FF
+``eder_sre:electrical``    3 pins over 320 ps of slew, worst 341.4 ps; the
+                           drivers are BUFx24 at SL already, and a fix needs a
+                           buffer and rerouting
+``eder_sre:clocks``        ``u_mixer/x_re[11]``'s clock pin at 67.95 ps at TT
+                           against 60 ps; the fix is a leaf buffer, which needs
+                           rerouting
+=========================  ===================================================
 
 What is open
 ------------

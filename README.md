@@ -8,7 +8,7 @@ ESPRIT, and pairs them into range, velocity and amplitude records. It is a flat
 ASAP7 block at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C) with eight 256x64 SRAMs
 and an L-shaped outline.
 
-![Layout D (runs/routability.rst), by unit](runs/layout.png)
+![Layout D (runs/routability.rst), by unit, with its legend](runs/layout.png)
 
 The design is described in [doc/plan.rst](doc/plan.rst), the ports and records in
 [doc/interface.rst](doc/interface.rst), the review findings in
@@ -17,49 +17,52 @@ The design is described in [doc/plan.rst](doc/plan.rst), the ports and records i
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen with `LANES` = 6 and the
-outline fixed (doc/plan.rst, RTL freeze), with one change since, for the
-storage's clock-gate enables (doc/plan.rst, changes after freeze).
+The block is **not signed off**. Release 1.0 (doc/release.rst) is layout D
+with its base-layer ECO, and its whole sign-off run ends **SIGNOFF OPEN**:
+every check passes but slack (hold), electrical (three slew pins) and
+clocks (one clock pin's slew), each open under its row in signoff/pending.
+The RTL is frozen with `LANES` = 6 and the outline fixed (doc/plan.rst, RTL
+freeze), with one change since, for the storage's clock-gate enables
+(doc/plan.rst, changes after freeze).
 
-Layout D is the current layout. Its global route has no overflow and its
-detailed route converged to no router violation in seven iterations
-(runs/routability.rst). A partial sign-off run on it, made before the
-post-route ECO stage, passes routing, DRC, LVS, equivalence, placement,
-grid, macros, parasitics, corners, power and IR, and meets setup at every
-corner. Open are hold at FF (-9.8 ps) and, in the shift mode, at the SE pins from `scan_en` (-49.3
-ps), three pins over the slew limit and one clock pin over the clock-slew
-limit at TT. The post-route ECO stage (`flow/eco.tcl`) that repairs these on
-the sign-off's extraction is written, and its extraction, report and first
-repair round were tried on layout C without the routing step; it has not run
-on layout D, there is no whole sign-off run of layout D yet, and `make
-signoff` has not been run from a clean checkout. The last
-whole run, of layout C, ended SIGNOFF OPEN (runs/timing_repair.rst).
+Layout D's global route has no overflow and its detailed route converged to
+no router violation in seven iterations (runs/routability.rst). The
+post-route ECO stage checks it on the sign-off's extraction and makes only
+threshold-voltage swaps, which change no wire; adding cells after routing
+is not possible here, since the detailed router, started on a routed
+database, routes every net again and ran out of the machine's memory doing
+so. A repair before routing with a 25 ps hold margin was stopped: 10,729
+endpoints to buffer at about 950 buffers per 20 minutes
+(runs/post_route_eco.rst). `make signoff` has not been run from a clean
+checkout; the run below used the build folder in which each stage had been
+made from the committed scripts.
 
-Layout D's figures below come from the flow scripts of commit 3e06a9b (the
-ECO stage not run: final views written from `build/flow/routed.odb`) and the
-run `signoff run signoff/eder_sre.toml --only routing,antenna,grid,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,equiv,placement,macros -D final=build/flow/final_d0 -j 6`;
-summary lines are in runs/layout_d_signoff.txt. Rows marked C come from
-layout C's whole run.
+The figures below come from the whole sign-off run of release 1.0 on the configuration of commit
+878b365 (`make signoff SIGNOFF_JOBS=12`; the `signoff run --record -j 12`
+step took 39 minutes), whose summary lines are in runs/release_signoff.txt;
+its project checks ran on the same views and parasitics.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Throughput: lanes x cycles per detection at most 192,000 | 6 x 27,476 = 164,856 | sign-off bench and goal (bench of this commit) |
-| `clk` 941 ps at SS | met, worst +22.3 ps (extracted, 5% OCV); every one of the 46 clock-gate enables met, worst +65.3 ps | D: sign-off slack |
-| `fabric_clk` 1,876 ps at SS | met | D: sign-off slack |
-| Hold met at every corner | FF -9.8 ps over 115 endpoints (TT -6.0 ps, SS -3.3 ps); shift mode -49.3 ps at SS over 31 SE pins | D: sign-off slack, before the ECO stage |
-| Size about 125,000 placed cells (limit 250,000) | 131,226 cells in the routed layout (sign-off size: 104,279 logic cells) | D: final views; size check of this commit's synthesis |
-| Utilization 53% of the L | 56.9% of the L core | D: project checks |
-| SLVT at most 28% of cells | 23.4% of 126,286 cells | D: project checks |
-| Micro-rotation loops closed with no exception | worst angle unit +109.4 ps (unit 3), worst lane +170.1 ps (lane 2); every unit in runs/routability.rst | D: project checks on the sign-off's SS parasitics |
-| Coverage 90% of lines and branches | 98.1% lines, 97.8% branches | sign-off coverage |
-| Scan: 16 chains, 0 to 14 within 10% | 842 to 843 `clk` flops, chain 15 86 `fabric_clk` flops; shift simulation 16 of 16 | D: project checks |
-| Port-register clock skew 5% of the period | C: 45.2 ps at SS against 47.05 ps | C: sign-off clocks |
-| Clock-pin slew | one pin at 70.8 ps at TT against 60 ps | D: sign-off clocks |
-| Routing with no overflow, clean detailed route | global route: 0 overflow; detailed route: 0 router violations after 7 iterations; the sign-off's routing check passes | D: global and detailed route, sign-off routing |
-| DRC, LVS | both pass (DRC on the deck's 106 of 529 windows; LVS traces metal and vias to the cells' pins, SRAMs as LEF black boxes) | D: sign-off drc, lvs |
-| Power at the workload | 45.0 mW at TT: 21.1 mW in the cells, 24 mW for the eight SRAMs at the assumed 3 mW each (an estimate) | D: sign-off power |
-| Static IR drop 3% per rail | VDD 1.33% (9.29 mV), VSS 1.10% (7.67 mV) with the 10.8 um M5 and M6 straps (C, at 5.4 um: 0.70% and 0.52%) | D: sign-off ir |
-| GDS, LEF abstract of the L, Liberty, SPEF | views/ holds the LEF and Liberty of layout C; their checks pass there | hand-off views and their checks |
+| Verdict | SIGNOFF OPEN: 26 checks pass; slack, clocks and electrical open under their pending rows | release run |
+| Throughput: lanes x cycles per detection at most 192,000 | 6 x 27,476 = 164,856 | release run: bench and goal |
+| `clk` 941 ps at SS | met, worst +22.3 ps (extracted, 5% OCV); all 46 clock-gate enables met, worst +65.3 ps | release run: slack; ECO check |
+| `fabric_clk` 1,876 ps at SS | met | release run: slack |
+| Hold met at every corner | open: FF -8.2 ps over 88 endpoints, TT -5.9 ps over 24, SS -3.3 ps over 4; shift mode -51.8 ps at SS over 32 SE pins from `scan_en` | release run: slack |
+| Slew 320 ps | open: 3 pins, worst 341.4 ps at SS | release run: electrical |
+| Clock-pin slew 60 ps at TT | open: one pin at 67.95 ps | release run: clocks |
+| Port-register clock skew 5% of the period | 43.2 ps at SS against 47.05 ps (`clk`), 3.1 ps (`fabric_clk`) | release run: clocks |
+| Size about 125,000 placed cells (limit 250,000) | 126,286 placed cells; sign-off size 1.0428e+05 logic cells, buffers and ties aside | release run: size |
+| Utilization 53% of the L | 56.9% of the 39,875 um2 L core | release project checks |
+| SLVT at most 28% of cells | 23.3% of 126,286 cells | release project checks |
+| Micro-rotation loops closed with no exception | worst angle unit +109.4 ps (unit 3), worst lane +170.1 ps (lane 2); every unit in doc/plan.rst | release project checks, SS extracted |
+| Coverage 90% of lines and branches | 98.1% lines, 97.8% branches | release run: coverage |
+| Scan: 16 chains, 0 to 14 within 10% | 842 to 843 `clk` flops in chains 0 to 14, chain 15 86 `fabric_clk` flops; shift simulation 16 of 16 on the final netlist | release project checks |
+| Routing with no overflow, clean detailed route | global route 0 overflow; detailed route 0 router violations after 7 iterations; routing check: 0 opens, shorts or rule violations | layout D routes; release run: routing |
+| DRC, LVS | both pass (DRC deck, 258 rules; LVS traces metal and vias to the cells' pins, SRAMs as LEF black boxes) | release run: drc, lvs |
+| Power at the workload | 45.05 mW at TT: 19.8 mW in the cells (clock 5.89, sequential 6.77, combinational 7.17), 25.2 mW for the eight SRAMs, mostly the assumed 3 mW each (an estimate) | release run: power |
+| Static IR drop 3% per rail | VDD 1.34% (9.41 mV), VSS 1.12% (7.86 mV), estimates | release run: ir |
+| GDS, LEF abstract of the L, Liberty, SPEF | built by `make handoff`; views/ holds the LEF and both Liberty models of this layout, equal to the rebuilt ones; view checks: @VIEWCHK@ | release run: rebuilt; `make check-liberty check-lef` |
 
 The project needs the installed `signoff` command (version 1.6), OpenROAD,
 OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
