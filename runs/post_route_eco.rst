@@ -166,6 +166,39 @@ them on the routed database as the router wrote it (``flow/eco.sh``). The
 repair rounds' check step, which is not used here, still writes its repaired
 database from the session that extracted it, and would need the same care.
 
+The release run
+---------------
+
+With the apply step, ``make signoff SIGNOFF_JOBS=12`` rebuilt the final
+views, GDS, abstract and Liberty models, and its sign-off run on the
+configuration of commit 878b365 ended **SIGNOFF OPEN** after 39 minutes: 26
+checks passed, LVS among them, and slack, clocks and electrical are open
+under their rows (summary lines in runs/release_signoff.txt). A first try
+of this run had stopped on the crossings check, which listed seven
+shift-mode reset crossings with no entry: the shift SDC now leaves
+``scan_en`` free and so times the reset synchronizers in that mode too, and
+the reset entry in the sign-off configuration now names both modes.
+
+===========================  ==========================  ==========================
+Item                         Layout D, partial run       Release run (after swaps)
+===========================  ==========================  ==========================
+setup, SS                    +22.3 ps                    +22.3 ps
+hold, FF / TT / SS (func)    -9.8 / -6.0 / -3.3 ps       -8.2 / -5.9 / -3.3 ps
+endpoints under 0 (func)     115 / 48 / 6                88 / 24 / 4
+hold, shift, SE pins         -49.3 ps at SS, 31; FF 143  -51.8 ps at SS, 32; FF 116
+slew over 320 ps             3 pins, 343.5 ps at SS      3 pins, 341.4 ps at SS
+clock-pin slew, TT           70.8 ps                     67.95 ps
+static drop VDD / VSS        1.33% / 1.10%               1.34% / 1.12%
+power at TT                  45.05 mW                    45.05 mW
+===========================  ==========================  ==========================
+
+The shift mode's worst SE pin lost 2.5 ps at SS, while its count at FF fell
+from 143 to 116; which swap moved it was not traced. The ECO's own check
+reads the scan enable's paths under the functional SDC with ``scan_en`` free
+(worst -40.8 ps before the swaps), not under the shift SDC, so it does not
+see the shift mode's figures exactly; that is a weakness of the stage. The
+project's checks passed on the same views.
+
 What limits the three classes
 -----------------------------
 

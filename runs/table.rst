@@ -17,10 +17,13 @@ routability D (6 lanes)            partial sign-off, no ECO     +22.3 ps    met 
 ECO route step (D)                 stopped in detailed route    +22.3 ps    met         0          -9.8 ps     0                  2,971,630 *  \-
 layout E, hold margin 25 ps        stopped in hold repair       +2.1 ps *   \-          0          -27.6 ps *  0                  \-           \-
 D, swaps in extracted session      sign-off stopped, LVS fail   +22.3 ps *  met         0          -8.2 ps *   0                  \-           \-
+release 1.0 (D, base-layer ECO)    whole sign-off run, OPEN     +22.3 ps    met         0          -8.2 ps     0                  0            16,938 um2 cells
 =================================  ===========================  ==========  ==========  =========  ==========  =================  ===========  =================
 
 Rows marked * read differently: the ECO route step's DRC column is the
 router's marker count at 60% of its first iteration, and layout E's figures
 are from global route before its hold repair, and the stopped sign-off run's
-timing figures are the ECO stage's check on the same extraction. The three
-rows are recorded in runs/post_route_eco.rst.
+timing figures are the ECO stage's check on the same extraction. These three
+rows and the release run are recorded in runs/post_route_eco.rst; the
+release run's hold column is the functional mode's at FF (the shift mode's
+SE pins miss by 51.8 ps at SS).
