@@ -438,29 +438,30 @@ Target             Compares                                                    T
                    and labels (KLayout)
 =================  ==========================================================  =========
 
-Both were run on layout C's final database, GDS and hand-off SPEF, with the
-scripts called directly rather than through make:
+Both ran in the release run's ``make signoff`` on its final database, GDS
+and hand-off SPEF:
 
 =================  ==============================================================
-Check              Layout C
+Check              Release 1.0
 =================  ==============================================================
 Liberty, SS        237 setup and 234 hold figures equal, clock to output at the
-                   82 outputs within 0.33 ps
+                   82 outputs within 0.10 ps
 Liberty, FF        237 setup and 234 hold figures equal, clock to output within
-                   0.16 ps
+                   0.12 ps
 LEF against GDS    outline equal, nothing of the block in the notch, 207 pins
                    with 226 shapes equal
 =================  ==============================================================
 
 The GDS also holds the DEF's placement blockage on layer 31/0, which the kit
 does not define. It reaches into the notch, and ``check-lef`` lists it without
-judging it. ``make probe-liberty`` scales ``det_valid``'s rising clock-to-output
+judging it. On layout C, ``make probe-liberty`` scales ``det_valid``'s rising clock-to-output
 table by 2% in a copy of the SS model, and the check then failed on that arc
 (254.15 ps against 249.18 ps). ``make probe-lef`` moves ``cap_data[0]`` 0.864 um
 up the left edge in one copy of the abstract and makes SIZE 0.864 um taller in
-another, and the check failed both.
+another, and the check failed both; the probes were not run again on the
+release.
 
-These views come from a layout that is not signed off (README, status): its
-detailed route is unfinished, so the SPEF and the Liberty timing describe a
-layout that still has router shorts, and the SRAM arcs rest on a typical-only
-model. Treat their figures as estimates.
+These views come from a layout that is not signed off (README, status). Its
+routing, DRC and LVS pass, but hold, three slew pins and one clock pin are
+open (see Open), and the SRAM arcs rest on a typical-only model. Treat their
+figures as estimates.

@@ -94,7 +94,24 @@ in a session with one corner loaded and no driving cell), the scan-inserted
 netlist, the SPEF and both SDC files to ``build/flow/handoff`` (integration
 notes, Hand-off views).
 
-@VIEWS@
+``make signoff`` then ran both views checks on the same layout, and both
+passed:
+
+=================  ==============================================================
+Check              Release run
+=================  ==============================================================
+Liberty, SS        237 setup and 234 hold figures equal to the layout's timing
+                   (0.00 ps), clock to output at the 82 outputs within 0.10 ps
+Liberty, FF        237 setup and 234 hold figures equal, clock to output within
+                   0.12 ps
+LEF against GDS    outline equal, nothing of the block in the notch, 207 pins
+                   with 226 shapes equal
+=================  ==============================================================
+
+Each check was seen to fail on a broken copy of its view on layout C (``make
+probe-liberty probe-lef``; integration notes, Hand-off views); the probes were
+not run again on this layout. The committed views are equal to the ones that
+the flow rebuilt (the sign-off's rebuilt check).
 
 Pending rows
 ------------

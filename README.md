@@ -19,7 +19,7 @@ The design is described in [doc/plan.rst](doc/plan.rst), the ports and records i
 
 The block is **not signed off**. Release 1.0 (doc/release.rst) is layout D
 with its base-layer ECO, and its whole sign-off run ends **SIGNOFF OPEN**:
-every check passes but slack (hold), electrical (three slew pins) and
+every other check passes or has nothing to judge, and slack (hold), electrical (three slew pins) and
 clocks (one clock pin's slew), each open under its row in signoff/pending.
 The RTL is frozen with `LANES` = 6 and the outline fixed (doc/plan.rst, RTL
 freeze), with one change since, for the storage's clock-gate enables
@@ -30,8 +30,8 @@ no router violation in seven iterations (runs/routability.rst). The
 post-route ECO stage checks it on the sign-off's extraction and makes only
 threshold-voltage swaps, which change no wire; adding cells after routing
 is not possible here, since the detailed router, started on a routed
-database, routes every net again and ran out of the machine's memory doing
-so. A repair before routing with a 25 ps hold margin was stopped: 10,729
+database, routes every net again, and was stopped at 46 GB of the
+machine's 48. A repair before routing with a 25 ps hold margin was stopped: 10,729
 endpoints to buffer at about 950 buffers per 20 minutes
 (runs/post_route_eco.rst). `make signoff` has not been run from a clean
 checkout; the run below used the build folder in which each stage had been
@@ -52,17 +52,17 @@ its project checks ran on the same views and parasitics.
 | Slew 320 ps | open: 3 pins, worst 341.4 ps at SS | release run: electrical |
 | Clock-pin slew 60 ps at TT | open: one pin at 67.95 ps | release run: clocks |
 | Port-register clock skew 5% of the period | 43.2 ps at SS against 47.05 ps (`clk`), 3.1 ps (`fabric_clk`) | release run: clocks |
-| Size about 125,000 placed cells (limit 250,000) | 126,286 placed cells; sign-off size 1.0428e+05 logic cells, buffers and ties aside | release run: size |
+| Size about 125,000 placed cells (limit 250,000) | 126,286 placed cells; sign-off size 104,279 logic cells, buffers and ties aside | release run: size |
 | Utilization 53% of the L | 56.9% of the 39,875 um2 L core | release project checks |
 | SLVT at most 28% of cells | 23.3% of 126,286 cells | release project checks |
 | Micro-rotation loops closed with no exception | worst angle unit +109.4 ps (unit 3), worst lane +170.1 ps (lane 2); every unit in doc/plan.rst | release project checks, SS extracted |
-| Coverage 90% of lines and branches | 98.1% lines, 97.8% branches | release run: coverage |
+| Coverage 90% of lines and branches | 99.25% of lines (1,456 of 1,467), 99.03% of branches (818 of 826) | release run: coverage |
 | Scan: 16 chains, 0 to 14 within 10% | 842 to 843 `clk` flops in chains 0 to 14, chain 15 86 `fabric_clk` flops; shift simulation 16 of 16 on the final netlist | release project checks |
 | Routing with no overflow, clean detailed route | global route 0 overflow; detailed route 0 router violations after 7 iterations; routing check: 0 opens, shorts or rule violations | layout D routes; release run: routing |
 | DRC, LVS | both pass (DRC deck, 258 rules; LVS traces metal and vias to the cells' pins, SRAMs as LEF black boxes) | release run: drc, lvs |
 | Power at the workload | 45.05 mW at TT: 19.8 mW in the cells (clock 5.89, sequential 6.77, combinational 7.17), 25.2 mW for the eight SRAMs, mostly the assumed 3 mW each (an estimate) | release run: power |
 | Static IR drop 3% per rail | VDD 1.34% (9.41 mV), VSS 1.12% (7.86 mV), estimates | release run: ir |
-| GDS, LEF abstract of the L, Liberty, SPEF | built by `make handoff`; views/ holds the LEF and both Liberty models of this layout, equal to the rebuilt ones; view checks: @VIEWCHK@ | release run: rebuilt; `make check-liberty check-lef` |
+| GDS, LEF abstract of the L, Liberty, SPEF | built by `make handoff`; views/ holds the LEF and both Liberty models of this layout, equal to the rebuilt ones; view checks pass (Liberty setup, hold and clock to output within 0.12 ps of the layout at SS and FF; the LEF outline, cover and 207 pins equal to the GDS) | release run: rebuilt; `make check-liberty check-lef` |
 
 The project needs the installed `signoff` command (version 1.6), OpenROAD,
 OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
@@ -77,7 +77,7 @@ NumPy, and KLayout. Only a SIGNOFF PASS from `signoff` counts as signed off.
 | `make unit` | The unit benches |
 | `make selfcheck` | The reference model's self-checks |
 | `make cases` | Regenerates `tests/cases/` and `rtl/nco_table.sv` from the model |
-| `make synth floorplan pdn place cts groute droute eco final gds abstract` | The flow stages; each reruns only when its inputs' content changes (`eco` is the post-route repair on the sign-off's extraction) |
+| `make synth floorplan pdn place cts groute droute eco final gds abstract` | The flow stages; each reruns only when its inputs' content changes (`eco` checks the routed layout on the sign-off's extraction and makes threshold-voltage swaps only, which change no wire) |
 | `make signoff` | The flow from a clean checkout to the GDS and LEF abstract, the whole sign-off run (`--record`, `SIGNOFF_JOBS` jobs), then the project's own checks of the same layout (`make project-checks`) and the views' checks |
 | `make handoff` | The hand-off views in `build/flow/handoff`: GDS, LEF abstract, Liberty at SS and FF, the scan-inserted netlist, SPEF and both SDC files (doc/integration.rst) |
 | `make views` | Copies the LEF abstract and both Liberty models of the final layout into `views/`, which the sign-off holds equal to the rebuilt ones |
