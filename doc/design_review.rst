@@ -175,7 +175,10 @@ four more findings. Each is answered here, with the change that followed.
        high, so the enable is timed from its 4 ns input budget at the 10 ns test
        clock, and both the shift and the capture paths are timed there. The
        functional SDC still holds it low, since in functional operation it is
-       constant.
+       constant. With the enable free, the shift mode also times the reset
+       synchronizers, so the sign-off's reset crossing entry now names both
+       modes. The enable's hold at the SE pins is open in release 1.0
+       (-51.8 ps at SS over 32 pins; release note, Pending rows).
    * - The pre-route port-register search followed buffers only and found 66
        of the sign-off's 130 port registers.
      - The search is now a timing query: every register that ends a path from
