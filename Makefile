@@ -103,6 +103,20 @@ x-check:
 loop-paths: $(FLOW_DIR)/placed.odb
 	$(OPENROAD) scripts/loop_paths.tcl 2>&1 | tee $(FLOW_DIR)/logs/loop_paths.log
 
+# Per-register hold margins for the detailed-route stage, flow/hold_margins.txt
+# (generated; committed beside scripts/hold_margins.py and
+# flow/hold_reference.tcl). HOLD_REF_SIGNOFF names the timing folder of a
+# whole sign-off run of a routed layout, HOLD_REF_DB that layout's
+# detailed-route checkpoint (routed_input.odb, global routes and fillers).
+.PHONY: hold-margins
+hold-margins:
+	test -d "$(HOLD_REF_SIGNOFF)" -a -f "$(HOLD_REF_DB)"
+	mkdir -p build/hold_ref
+	python3 scripts/hold_margins.py candidates $(HOLD_REF_SIGNOFF) build/hold_ref/candidates.txt
+	FLOW_DIR=$(FLOW_DIR) HOLD_REF_DB=$(HOLD_REF_DB) HOLD_REF_PINS=build/hold_ref/candidates.txt HOLD_REF_OUT=build/hold_ref/global_slacks.txt \
+	  openroad -no_init -exit -threads $(THREADS) flow/hold_reference.tcl 2>&1 | tee build/hold_ref/hold_reference.log
+	python3 scripts/hold_margins.py margins $(HOLD_REF_SIGNOFF) build/hold_ref/global_slacks.txt build/hold_ref/candidates.txt flow/hold_margins.txt
+
 # layout picture for runs/, of the final layout unless PICTURE_DB names another
 PICTURE_DB ?= $(FLOW_DIR)/final/eder_sre.odb
 picture: $(PICTURE_DB)

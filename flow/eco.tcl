@@ -17,8 +17,9 @@
 #                   fillers and writes $ECO_OUT.
 #
 # The failing count covers setup at SS, hold at FF, TT and SS in the
-# functional mode and with the scan enable free (the shift mode's scan and
-# enable paths), slew and capacitance with both test controls free, and clock
+# functional mode and in the shift mode's hold paths (shift_hold_setup in
+# flow/pre_droute.tcl: the scan enable free, the reset synchronizers'
+# bypass timed), slew and capacitance with both test controls free, and clock
 # pins over the sign-off's clock-pin slew limit at TT (60 ps for this kit).
 #
 # Margins (ECO_HOLD_MARGIN, ECO_SETUP_MARGIN, in ps): the extraction here is
@@ -166,11 +167,12 @@ proc eco_report {tag} {
   foreach corner {fast typical slow} {
     incr hold [llength [find_timing_paths -path_delay min -scenes $corner -slack_max [sta::time_ui_sta $hold_margin] -group_path_count 100000 -endpoint_path_count 1]]
   }
-  unset_case_analysis [get_ports scan_en]
+  shift_hold_setup
   foreach corner {fast typical slow} {
     incr hold [llength [find_timing_paths -path_delay min -scenes $corner -slack_max [sta::time_ui_sta $hold_margin] -group_path_count 100000 -endpoint_path_count 1]]
   }
-  unset_case_analysis [get_ports test_mode]
+  shift_hold_restore
+  unset_case_analysis [get_ports {scan_en test_mode}]
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
   set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -293,7 +295,7 @@ proc hold_paths {} {
   set paths {}
   foreach free {0 1} {
     if {$free} {
-      unset_case_analysis [get_ports scan_en]
+      shift_hold_setup
     }
     foreach corner {fast typical slow} {
       foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max [sta::time_ui_sta $hold_margin] -group_path_count 100000 -endpoint_path_count 1] {
@@ -308,7 +310,7 @@ proc hold_paths {} {
       }
     }
     if {$free} {
-      set_case_analysis 0 [get_ports scan_en]
+      shift_hold_restore
     }
   }
   return $paths
@@ -453,9 +455,9 @@ repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -max_passes 10
 # hold in the functional mode, then with the scan enable free, at the three
 # corners; setup is kept by repair_timing's own setup check
 repair_timing -hold -hold_margin $hold_margin
-unset_case_analysis [get_ports scan_en]
+shift_hold_setup
 repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
+shift_hold_restore
 
 # Only new and resized cells move: the others are locked.
 lassign $before nets insts

@@ -88,7 +88,7 @@ $(FLOW_DIR)/groute.sha: FORCE | $(FLOW_DIR)/cts.odb
 DROUTE_THREADS = 10
 
 $(FLOW_DIR)/droute.sha: FORCE | $(FLOW_DIR)/groute.odb $(FLOW_DIR)/final_settings.tcl
-	sha256sum $(FLOW_DIR)/groute.sha flow/droute.tcl flow/pre_droute.tcl flow/route_layers.tcl $(FLOW_DIR)/final_settings.tcl constraints/func.sdc > $@.new
+	sha256sum $(FLOW_DIR)/groute.sha flow/droute.tcl flow/pre_droute.tcl flow/clock_leaf.tcl flow/hold_margins.txt flow/route_layers.tcl $(FLOW_DIR)/final_settings.tcl constraints/func.sdc > $@.new
 	echo 'threads $(DROUTE_THREADS)' >> $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
