@@ -354,6 +354,136 @@ proc slow_hold_paths {} {
   return $swapped
 }
 
+# Hold endpoints under 0 ps at the three corners in both modes' hold paths:
+# their count, the worst slack in ps, and the paths as (endpoint, startpoint).
+proc hold_state {} {
+  set count 0
+  set worst 1e9
+  set paths {}
+  foreach free {0 1} {
+    if {$free} {
+      shift_hold_setup
+    }
+    foreach corner {fast typical slow} {
+      foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+        incr count
+        set slack [sta::time_sta_ui [$path slack]]
+        if {$slack < $worst} {
+          set worst $slack
+        }
+        lappend paths [list [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+      }
+    }
+    if {$free} {
+      shift_hold_restore
+    }
+  }
+  return [list $count $worst $paths]
+}
+
+proc setup_count {} {
+  global setup_margin
+  return [llength [find_timing_paths -path_delay max -scenes slow -slack_max [sta::time_ui_sta $setup_margin] -group_path_count 100000 -endpoint_path_count 1]]
+}
+
+# The register that has the named pin, then the cells up its clock path
+# (buffers, inverters and clock gates, at most $levels of them), or {} for a
+# port.
+proc clock_path_cells {name levels} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    return {}
+  }
+  set register [get_cells -of_objects $pin]
+  set cells [list $register]
+  set clock_pin [get_pins -quiet -of_objects $register -filter "lib_pin_name == CLK"]
+  for {set level 0} {$level < $levels && [llength $clock_pin] == 1} {incr level} {
+    set driver [net_driver_cell $clock_pin]
+    if {$driver eq ""} {
+      break
+    }
+    lappend cells $driver
+    set ref [get_property $driver ref_name]
+    if {[string match "BUF*" $ref] || [string match "INV*" $ref]} {
+      set clock_pin [get_pins -quiet -of_objects $driver -filter "lib_pin_name == A"]
+    } elseif {[string match "ICG*" $ref]} {
+      set clock_pin [get_pins -quiet -of_objects $driver -filter "lib_pin_name == CLK"]
+    } else {
+      break
+    }
+  }
+  return $cells
+}
+
+# Clock-side swaps for the hold endpoints that the data-path swaps left
+# failing. On the capturing side the register and the cells up its clock
+# path go from L to SL (the clock comes earlier, nearest the register
+# first); on the launching side the cells up the clock path go from SL to L
+# (the clock comes later). Each swap is kept only if the count of hold
+# endpoints under 0 ps falls, or stays and the worst slack rises, with no
+# setup endpoint under the margin and no more clock pins over the limit:
+# every register below a swapped buffer moves with it, which the count sees.
+# Rounds repeat on the endpoints still failing, up to three.
+proc clock_hold_swaps {} {
+  set tried [dict create]
+  set kept 0
+  lassign [hold_state] count worst paths
+  set clock_pins [llength [clock_slew_pins]]
+  puts [format "eco: clock-side hold swaps: %d endpoints under 0 ps, worst %.1f ps" $count $worst]
+  for {set round 1} {$round <= 3 && $count > 0} {incr round} {
+    set changed 0
+    foreach path $paths {
+      lassign $path endpoint startpoint
+      set candidates {}
+      foreach cell [clock_path_cells $endpoint 5] {
+        lappend candidates [list $cell SL]
+      }
+      foreach cell [lrange [clock_path_cells $startpoint 5] 1 end] {
+        lappend candidates [list $cell L]
+      }
+      foreach candidate $candidates {
+        lassign $candidate cell to
+        set name [get_full_name $cell]
+        if {[dict exists $tried $name]} {
+          continue
+        }
+        dict set tried $name 1
+        set master [get_property $cell ref_name]
+        set partner [vt_partner $master $to]
+        if {$partner eq ""} {
+          continue
+        }
+        swap_cell $name $partner
+        lassign [hold_state] new_count new_worst new_paths
+        set new_setup [setup_count]
+        set new_clock_pins [llength [clock_slew_pins]]
+        set better [expr {$new_count < $count || ($new_count == $count && $new_worst > $worst + 0.05)}]
+        if {$better && $new_setup == 0 && $new_clock_pins <= $clock_pins} {
+          puts [format "eco: clock-side hold swap: %s %s to %s kept: %d endpoints under 0 ps, worst %.1f ps" $name $master $partner $new_count $new_worst]
+          set count $new_count
+          set worst $new_worst
+          incr kept
+          incr changed
+        } else {
+          swap_cell $name $master
+          puts [format "eco: clock-side hold swap: %s %s to %s undone: %d endpoints, worst %.1f ps, setup under the margin %d, clock pins %d" $name $master $partner $new_count $new_worst $new_setup $new_clock_pins]
+        }
+        if {$count == 0} {
+          break
+        }
+      }
+      if {$count == 0} {
+        break
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+    lassign [hold_state] count worst paths
+  }
+  return $kept
+}
+
 # A net's pins as a sorted list, for finding the nets that a repair touched.
 proc net_pins {net} {
   set pins {}
@@ -418,7 +548,8 @@ if {$step eq "swap"} {
   set electrical [strengthen_drivers [slew_violators] slew]
   set clock [strengthen_drivers [lmap item [clock_slew_pins] {get_full_name [lindex $item 0]}] clock]
   set hold [slow_hold_paths]
-  puts "eco: base-layer ECO: $electrical drivers for slew and $clock clock drivers to SL, $hold cells on hold paths to L"
+  set clock_hold [clock_hold_swaps]
+  puts "eco: base-layer ECO: $electrical drivers for slew and $clock clock drivers to SL, $hold cells on hold paths to L, $clock_hold clock buffers swapped for hold"
   set failing [eco_report "after the swaps"]
   report_clock_gate_slack swapped
   set file [open $reports/swapped.count w]
