@@ -177,8 +177,10 @@ four more findings. Each is answered here, with the change that followed.
        functional SDC still holds it low, since in functional operation it is
        constant. With the enable free, the shift mode also times the reset
        synchronizers, so the sign-off's reset crossing entry now names both
-       modes. The enable's hold at the SE pins is open in release 1.0
-       (-51.8 ps at SS over 32 pins; release note, Pending rows).
+       modes. The enable's hold at the SE pins was open in release 1.0
+       (-51.8 ps at SS over 32 pins). Layout F's detailed-route stage repairs
+       the shift mode's hold paths before routing (the record "Layout F"), and
+       its extraction shows none under 0 ps.
    * - The pre-route port-register search followed buffers only and found 66
        of the sign-off's 130 port registers.
      - The search is now a timing query: every register that ends a path from
@@ -202,3 +204,32 @@ four more findings. Each is answered here, with the change that followed.
        busy with other runs, a clean clone took 27.7 minutes before and 23.3
        minutes with the first two changes, and 19 minutes 12 seconds with all
        of them (commit 3e06a9b, beside a sign-off run on six jobs).
+
+Findings from layout F
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Finding
+     - Answer
+   * - The post-route ECO stage's counts, reported as endpoints "under 5 ps",
+       are counts under 0 ps: ``find_timing_paths -slack_max`` reads the
+       timer's user unit (ps), and the stage passed its margin converted to
+       seconds. Its hold swaps on data paths therefore acted on paths under
+       0 ps, not 5 ps; the setup guard of those swaps reads the margin
+       correctly.
+     - Open. The fix changes which cells the stage swaps, so it waits for the
+       next routed layout; layout F's figures come from the stage as it
+       stands, and the records "Post-route ECO" and "Layout F" say what the
+       counts mean.
+   * - A single pre-route hold margin cannot cover what routing takes away:
+       on layout D the global route's hold slack stood 17 to 27 ps (median,
+       by corner) above the extraction's at the endpoints that failed, while
+       25 ps for every endpoint meant buffering 10,729 of them.
+     - Each register that layout D's sign-off found under 8 ps gets its own
+       extra margin, derived from its global-route and extracted slacks
+       (``make hold-margins``, flow/hold_margins.txt, generated). The margins
+       rest on layout D's routing: a later layout whose routing moves far
+       from D's needs them derived again from its own sign-off run.

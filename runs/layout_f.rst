@@ -145,6 +145,49 @@ clock pins over 55 ps at TT          9                   1 (an SRAM column
                                                          gate, 55 to 60 ps)
 ===================================  ==================  ==================
 
-The data-path swaps found no SL cell to slow on the six paths, and the run
-was stopped after the swap step to add clock-side swaps for the last hold
-endpoints (next section).
+The data-path swaps found no SL cell to slow on the six failing paths, all
+of which end at one register's endpoints (``rd_data[23]``, in both modes),
+and the run was stopped after the swap step.
+
+Clock-side swaps
+----------------
+
+The swap step now also tries the clock side of each hold path that is still
+failing (``clock_hold_swaps`` in ``flow/eco.tcl``): the capturing register
+and the cells up its clock path from L to SL, so that its clock comes
+earlier, and the cells up the launching register's clock path from SL to L.
+Each swap is kept only if the count of hold endpoints under 0 ps (three
+corners, both modes' hold paths) falls, or stays with a better worst slack,
+with no setup endpoint failing and no more clock pins over the limit; every
+register below a swapped buffer moves with it, which the count sees. The
+kit's L and SL cells share outline, pins and obstructions, so no wire
+changes.
+
+``make eco THREADS=8`` (swap step 25 minutes, then the apply step):
+
+==========================================  =============================
+Swap                                        Hold endpoints under 0 ps,
+                                            worst slack
+==========================================  =============================
+before                                      6, -6.8 ps
+``rd_data[23]`` register L to SL            undone (6, -8.2 ps)
+its leaf buffer ``clkbuf_leaf_15_clk_regs``  kept: 2, -3.4 ps
+``clkbuf_4_1_0_clk_regs``                   kept: 2, -1.3 ps
+``clkbuf_3_0_0_clk_regs``                   kept: 0
+==========================================  =============================
+
+After the swaps (six lines in the swap list, one of them undone), the check
+read setup at SS +25.3 ps, hold at FF +0.2 ps, at TT +7.3 ps and at SS
++10.7 ps in the functional mode, no hold endpoint under 0 ps in either mode
+at any corner, no slew or capacitance violation with both test controls
+free, and no clock pin over 55 ps at TT. The hold slack at FF is thin: it
+rests on the check's extraction agreeing with the sign-off's, as it did to
+0.1 ps on layouts C and D.
+
+A fault found while reading these counts: the check's counts said "under
+5 ps", but ``find_timing_paths -slack_max`` reads its value in the
+timer's user unit (ps), and the stage passed 5 ps converted to seconds, so
+every count of this stage, on layout D too (runs/post_route_eco.rst), is a
+count under 0 ps. The data-path swaps' setup guard reads the margin
+correctly. The fault is left in the stage for now, since fixing it changes
+the stage's swaps; it is listed in doc/design_review.rst.
