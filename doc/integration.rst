@@ -9,11 +9,12 @@ its six rotation lanes, which is 25.9 us at 941 ps. The ports, packets and
 records are in the interface description, and the function is in the design
 plan.
 
-The block is not signed off (see Open). Unless another run is named, the
-figures here come from the whole sign-off run of release 1.0: layout D after
-its base-layer ECO, ``make signoff`` on the configuration of commit 878b365,
-which ended SIGNOFF OPEN (the records "Routability of the Jacobi storage
-(layout D)" and "Post-route ECO on layout D"). Figures marked C come from
+The block is signed off. Unless another run is named, the figures here come
+from the whole sign-off run of release 1.1: layout F after its base-layer ECO,
+``make signoff`` with the views and empty pending list of commit b5568be,
+which ended SIGNOFF PASS (the record "Layout F"). Layout F shares layout D's
+placement, clock tree and global route (the record "Routability of the
+Jacobi storage (layout D)"). Figures marked C come from
 layout C's whole run (the record "Timing repair before detailed routing
 (layout C)"). Figures that rest on the
 typical-only SRAM model are marked as estimates.
@@ -278,12 +279,12 @@ more than half of the total.
 =====================  =========================================================
 Group                  Power
 =====================  =========================================================
-clock network          5.89 mW
+clock network          5.90 mW
 sequential cells       6.77 mW
 combinational cells    7.17 mW
 SRAMs                  25.22 mW, the assumed 3 mW for each of the eight and
                        1.22 mW of Liberty power (estimate)
-total                  45.05 mW (estimate)
+total                  45.07 mW (estimate)
 =====================  =========================================================
 
 The static drop is computed at that power with ideal supplies on the block's M9
@@ -293,8 +294,8 @@ of each rail.
 =====================  ============================================  ============
 Rail                   Static drop                                   Run
 =====================  ============================================  ============
-VDD                    1.34% (9.41 mV), estimate                     whole run
-VSS                    1.12% (7.86 mV), estimate                     whole run
+VDD                    1.27% (8.89 mV), estimate                     whole run
+VSS                    1.03% (7.24 mV), estimate                     whole run
 SRAM columns           0.87% at worst, estimate                      project
                                                                      checks
 =====================  ============================================  ============
@@ -310,7 +311,7 @@ and the sign-off use at every corner. Both SDC files derate its cells by 10% in
 place of 5% to allow for this. Figures that rest on the macro's timing or power
 are therefore estimates: the slack of paths into and out of the SRAMs, the power
 and static drop above, and the SRAM arcs of the hand-off Liberty models. The
-worst setup and hold paths of release 1.0 do not pass through an SRAM.
+worst setup and hold paths of release 1.1 do not pass through an SRAM.
 
 Gate-level simulation of the block needs the project's model of the macro
 (``tests/models/fakeram_256x64.sv``), which overwrites the word on a write,
@@ -356,31 +357,20 @@ capture simulation has been run, and no test patterns have been generated.
 Open
 ----
 
-The block is not signed off. Release 1.0's whole sign-off run ends SIGNOFF
-OPEN: 26 checks pass, routing, DRC and LVS among them, and three are open
-under their rows in ``signoff/pending``:
+Nothing is open in the sign-off: release 1.1's whole run ends SIGNOFF PASS
+and ``signoff/pending`` is empty. Setup is met at every corner (SS +25.3 ps)
+and hold in both modes at every corner, with 0.2 ps to spare at FF, so the
+top's own hold margin at the block's ports and its clock uncertainty apply
+in full. ``scan_en`` is timed in the shift mode from its port with a 0 ns
+minimum input delay and a 4 ns input budget, and meets both.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
+What the project has not done is listed in the release note (What is open):
+``make signoff`` has not been run from a clean checkout, and figures that
+rest on the SRAM model are estimates.
 
-   * - Check
-     - Release 1.0 (layout D after its base-layer ECO)
-   * - slack, hold
-     - -8.2 ps at FF over 88 endpoints, -5.9 ps at TT over 24, -3.3 ps at SS
-       over 4 (``func``); in ``shift``, -51.8 ps at SS over 32 SE pins, since
-       ``scan_en`` is timed from its port with a 0 ns minimum input delay
-   * - electrical
-     - 3 pins over 320 ps of slew (worst 341.4 ps at SS)
-   * - clocks
-     - one clock pin, ``u_mixer/x_re[11]``, at 67.95 ps of slew at TT against
-       60 ps
-
-Setup is met at every corner (SS +22.3 ps). For the SoC, the shift-mode miss
-means that ``scan_en`` must reach the block at least 52 ps after the clock's
-mean arrival at SS, or be driven from a register on the falling edge of the
-test clock, until the block is repaired. The records "Post-route ECO on
-layout D" and the release note (Pending rows) say what limits each class.
+Release 1.0 (layout D) ended SIGNOFF OPEN on hold (-8.2 ps at FF, -51.8 ps
+at SE pins in the shift mode), three slew pins and one clock pin; its views
+are superseded by these.
 
 Hand-off views
 --------------
@@ -400,7 +390,7 @@ Hand-off views
 
 The Liberty session stops if any driver that has a load lacks extracted
 parasitics; drivers without a load (the clock tree's dummy loads and outputs
-that synthesis left unread, 508 on layouts B and C and 536 on the release) have no wire to extract. ``make probe-handoff`` cuts one loaded net out of a
+that synthesis left unread, 508 on layouts B and C and 536 on releases 1.0 and 1.1) have no wire to extract. ``make probe-handoff`` cuts one loaded net out of a
 copy of the SPEF; on layout C the Liberty step then stopped, naming
 ``_2013_/Y``.
 
@@ -420,7 +410,7 @@ The LEF abstract and both Liberty models are also kept in the repository, in
 views`` copies them there from the flow's final views, and the sign-off's
 rebuilt check holds each committed copy equal to the one that the flow builds.
 ``make signoff`` builds the abstract and both Liberty models before the
-sign-off run. The copies now in ``views/`` come from layout D after its
+sign-off run. The copies now in ``views/`` come from layout F after its
 base-layer ECO.
 
 Two checks compare the committed views with the final layout, and neither
@@ -438,16 +428,16 @@ Target             Compares                                                    T
                    and labels (KLayout)
 =================  ==========================================================  =========
 
-Both ran in the release run's ``make signoff`` on its final database, GDS
-and hand-off SPEF:
+Both ran in release 1.1's ``make signoff`` on its final database, GDS and
+hand-off SPEF:
 
 =================  ==============================================================
-Check              Release 1.0
+Check              Release 1.1
 =================  ==============================================================
 Liberty, SS        237 setup and 234 hold figures equal, clock to output at the
                    82 outputs within 0.10 ps
 Liberty, FF        237 setup and 234 hold figures equal, clock to output within
-                   0.12 ps
+                   0.14 ps
 LEF against GDS    outline equal, nothing of the block in the notch, 207 pins
                    with 226 shapes equal
 =================  ==============================================================
@@ -461,7 +451,5 @@ up the left edge in one copy of the abstract and makes SIZE 0.864 um taller in
 another, and the check failed both; the probes were not run again on the
 release.
 
-These views come from a layout that is not signed off (README, status). Its
-routing, DRC and LVS pass, but hold, three slew pins and one clock pin are
-open (see Open), and the SRAM arcs rest on a typical-only model. Treat their
-figures as estimates.
+These views come from the signed-off layout F. The SRAM arcs rest on a
+typical-only model, so treat those figures as estimates.

@@ -475,21 +475,21 @@ The worst loops are the angle unit's double micro-rotation (two variable shifts,
 three-input add and the sign) and the lane's micro-rotation with its direction bit.
 Both must close at 941 ps with no exception, which needs prefix adders.
 
-Measured at SS on release 1.0 (layout D after its base-layer ECO), with
+Measured at SS on release 1.1 (layout F after its base-layer ECO), with
 propagated clocks and the sign-off's extracted parasitics (the project checks
-of the release run; the partial run on layout D before the ECO gave the same
-figures), each loop's worst path is a shift, an add or subtract and the sign
-decision, and all of them close:
+of layout F's whole sign-off run; release 1.0 on layout D gave 109.4 ps at
+worst for the angle units and 170.1 ps for the lanes), each loop's worst path
+is a shift, an add or subtract and the sign decision, and all of them close:
 
 ==========  =====  ==========  ==========  =====  ==========
 Unit        Depth  Slack (ps)  Unit        Depth  Slack (ps)
 ==========  =====  ==========  ==========  =====  ==========
-angle 0     20     118.4       lane 0      16     206.2
-angle 1     18     117.1       lane 1      16     191.4
-angle 2     18     118.7       lane 2      16     170.1
-angle 3     18     109.4       lane 3      16     195.0
-\-          \-     \-          lane 4      16     184.8
-\-          \-     \-          lane 5      15     201.0
+angle 0     19     124.2       lane 0      16     204.7
+angle 1     17     116.0       lane 1      16     194.1
+angle 2     18     114.4       lane 2      17     173.4
+angle 3     18     109.7       lane 3      16     190.8
+\-          \-     \-          lane 4      16     186.7
+\-          \-     \-          lane 5      15     203.5
 ==========  =====  ==========  ==========  =====  ==========
 
 Floorplan

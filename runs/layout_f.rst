@@ -191,3 +191,45 @@ every count of this stage, on layout D too (runs/post_route_eco.rst), is a
 count under 0 ps. The data-path swaps' setup guard reads the margin
 correctly. The fault is left in the stage for now, since fixing it changes
 the stage's swaps; it is listed in doc/design_review.rst.
+
+The whole sign-off run
+----------------------
+
+``make signoff SIGNOFF_JOBS=12 THREADS=8`` rebuilt the final views, GDS,
+abstract and Liberty models from the ECO stage's database. Its first
+sign-off start stopped at the rebuilt check (views/ held layout D's Liberty
+models); after ``make views`` the run started again (commit b5568be, empty
+pending list) and ended, after 39 minutes:
+
+    SIGNOFF PASS eder_sre: 29 passed; not applicable: frozen, antenna,
+    levels, faults, record
+
+Summary lines are in runs/layout_f_signoff.txt.
+
+===========================  ==========================  ==========================
+Item                         Release 1.0 (layout D)      Layout F
+===========================  ==========================  ==========================
+setup, SS                    +22.3 ps                    +25.3 ps
+hold, FF / TT / SS (func)    -8.2 / -5.9 / -3.3 ps       +0.2 / +7.3 / +10.7 ps
+hold, shift                  -51.8 ps at SS, 32 SE pins  +0.2 / +7.3 / +10.7 ps
+slew, worst at SS            341.4 ps, 3 pins over       308.5 ps, none over
+clock-pin slew, TT           67.95 ps                    43.85 ps
+port-register skew, SS       43.2 ps                     43.2 ps (limit 47.05)
+placed cells                 126,286                     126,989
+cell area                    16,938 um2                  16,991 um2
+wire length                  930,111 um                  931,927 um
+power at TT                  45.05 mW                    45.07 mW
+static drop VDD / VSS        1.34% / 1.12%               1.27% / 1.03%
+===========================  ==========================  ==========================
+
+The project checks on the same views all passed: utilization 57.1% of the L
+core, SLVT 23.2% of 126,989 cells, loop paths +109.7 ps at worst (angle unit
+3) and +173.4 ps for the lanes (lane 2), SRAM column drop 0.87% at worst,
+16 chains shifted through, no control output unknown after reset, and the
+abstract's checks.
+
+Hold at FF is met by 0.2 ps at worst, at ``rd_data[23]``'s scan input (from
+``u_mixer/x_im[13]``), the register whose clock path the ECO's tree swaps
+moved; the margin rests on the ECO check's extraction agreeing with the
+sign-off's, which it did here to within 0.1 ps at every corner (+0.2, +7.3
+and +10.7 ps in both).

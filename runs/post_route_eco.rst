@@ -173,7 +173,7 @@ With the apply step, ``make signoff SIGNOFF_JOBS=12`` rebuilt the final
 views, GDS, abstract and Liberty models, and its sign-off run on the
 configuration of commit 878b365 ended **SIGNOFF OPEN** after 39 minutes: 26
 checks passed, LVS among them, and slack, clocks and electrical are open
-under their rows (summary lines in runs/release_signoff.txt). A first try
+under their rows (summary lines in runs/release_1_0_signoff.txt). A first try
 of this run had stopped on the crossings check, which listed seven
 shift-mode reset crossings with no entry: the shift SDC now leaves
 ``scan_en`` free and so times the reset synchronizers in that mode too, and
@@ -208,3 +208,9 @@ routing can carry. With this router, a post-route cell and its wires mean a
 new detailed route of the whole block in a process of its own, which does
 not fit in the machine's memory beside the existing wires; the rows in
 signoff/pending carry the best figures.
+
+A later reading of the stage (runs/layout_f.rst) found that its counts
+"under 5 ps" are counts under 0 ps: ``find_timing_paths -slack_max`` reads
+the timer's user unit (ps), and the stage passed its margin converted to
+seconds. The counts and the swaps in this record are therefore of paths under
+0 ps. The swaps' setup guard read its 5 ps correctly.

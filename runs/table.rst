@@ -18,6 +18,9 @@ ECO route step (D)                 stopped in detailed route    +22.3 ps    met 
 layout E, hold margin 25 ps        stopped in hold repair       +2.1 ps *   \-          0          -27.6 ps *  0                  \-           \-
 D, swaps in extracted session      sign-off stopped, LVS fail   +22.3 ps *  met         0          -8.2 ps *   0                  \-           \-
 release 1.0 (D, base-layer ECO)    whole sign-off run, OPEN     +22.3 ps    met         0          -8.2 ps     0                  0            16,938 um2 cells
+layout F, first ECO swap step      stopped after its check      +25.3 ps *  met         0          -6.8 ps *   0                  0            \-
+layout F, first sign-off start     stopped at rebuilt check     \-          \-          \-         \-          \-                 \-           \-
+release 1.1 (F, base-layer ECO)    whole sign-off run, PASS     +25.3 ps    met         0          +0.2 ps     0                  0            16,991 um2 cells
 =================================  ===========================  ==========  ==========  =========  ==========  =================  ===========  =================
 
 Rows marked * read differently: the ECO route step's DRC column is the
@@ -27,3 +30,9 @@ timing figures are the ECO stage's check on the same extraction. These three
 rows and the release run are recorded in runs/post_route_eco.rst; the
 release run's hold column is the functional mode's at FF (the shift mode's
 SE pins miss by 51.8 ps at SS).
+
+Layout F's rows are recorded in runs/layout_f.rst: its first ECO swap step's
+figures are the stage's check on the sign-off's extraction before the
+clock-side swaps, and its first sign-off start stopped at the rebuilt check
+because views/ still held layout D's Liberty models. Release 1.1's hold
+column is the worst of both modes at FF.

@@ -8,7 +8,7 @@ ESPRIT, and pairs them into range, velocity and amplitude records. It is a flat
 ASAP7 block at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C) with eight 256x64 SRAMs
 and an L-shaped outline.
 
-![Layout D (runs/routability.rst), by unit, with its legend](runs/layout.png)
+![Layout F (runs/layout_f.rst), by unit, with its legend](runs/layout.png)
 
 The design is described in [doc/plan.rst](doc/plan.rst), the ports and records in
 [doc/interface.rst](doc/interface.rst), the review findings in
@@ -17,52 +17,57 @@ The design is described in [doc/plan.rst](doc/plan.rst), the ports and records i
 
 ## Status
 
-The block is **not signed off**. Release 1.0 (doc/release.rst) is layout D
-with its base-layer ECO, and its whole sign-off run ends **SIGNOFF OPEN**:
-every other check passes or has nothing to judge, and slack (hold), electrical (three slew pins) and
-clocks (one clock pin's slew), each open under its row in signoff/pending.
-The RTL is frozen with `LANES` = 6 and the outline fixed (doc/plan.rst, RTL
-freeze), with one change since, for the storage's clock-gate enables
-(doc/plan.rst, changes after freeze).
+The block is **signed off**. Release 1.1 (doc/release.rst) is layout F with
+its base-layer ECO, and its whole sign-off run ends **SIGNOFF PASS**: 29
+checks passed, and frozen, antenna, levels, faults and record had nothing to
+judge, each with its reason. signoff/pending is empty. The RTL is frozen with
+`LANES` = 6 and the outline fixed (doc/plan.rst, RTL freeze), with one change
+since, for the storage's clock-gate enables (doc/plan.rst, changes after
+freeze). Release 1.0 (layout D) ended SIGNOFF OPEN on hold, slew and
+clock-pin slew; layout F closed those three (runs/layout_f.rst).
 
-Layout D's global route has no overflow and its detailed route converged to
-no router violation in seven iterations (runs/routability.rst). The
-post-route ECO stage checks it on the sign-off's extraction and makes only
-threshold-voltage swaps, which change no wire; adding cells after routing
-is not possible here, since the detailed router, started on a routed
-database, routes every net again, and was stopped at 46 GB of the
-machine's 48. A repair before routing with a 25 ps hold margin was stopped: 10,729
-endpoints to buffer at about 950 buffers per 20 minutes
-(runs/post_route_eco.rst). `make signoff` has not been run from a clean
-checkout; the run below used the build folder in which each stage had been
-made from the committed scripts.
+Layout F shares layout D's placement, clock tree and global route. Its
+detailed-route stage repairs hold at three corners in both modes' hold paths
+with a margin of its own for each register that layout D's sign-off found
+under 8 ps (derived from D's global-route and extracted slacks, `make
+hold-margins`), splits the test-control nets that routing pushed over the
+slew limit, and gives long clock branches leaf buffers. The router converged
+to no violation in 1 h 47 min. The post-route ECO stage then checks the
+layout on the sign-off's extraction and makes threshold-voltage swaps only,
+which change no wire: here three clock-tree buffers above one failing
+register went from L to SL. `make signoff` has not been run from a clean
+checkout (about five hours on this machine); the run below used the build
+folder in which each stage had been made from the committed scripts.
 
-The figures below come from the whole sign-off run of release 1.0 on the configuration of commit
-878b365 (`make signoff SIGNOFF_JOBS=12`; the `signoff run --record -j 12`
-step took 39 minutes), whose summary lines are in runs/release_signoff.txt;
-its project checks ran on the same views and parasitics.
+The figures below come from the whole sign-off run of layout F
+(`make signoff SIGNOFF_JOBS=12 THREADS=8` on commit c030fdd's scripts with
+the views and empty pending list of commit b5568be; the `signoff run
+--record -j 12` step took 39 minutes), whose summary lines are in
+runs/layout_f_signoff.txt; its project checks ran on the same views and
+parasitics.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Verdict | SIGNOFF OPEN: 26 checks pass; slack, clocks and electrical open under their pending rows | release run |
-| Throughput: lanes x cycles per detection at most 192,000 | 6 x 27,476 = 164,856 | release run: bench and goal |
-| `clk` 941 ps at SS | met, worst +22.3 ps (extracted, 5% OCV); all 46 clock-gate enables met, worst +65.3 ps | release run: slack; ECO check |
-| `fabric_clk` 1,876 ps at SS | met | release run: slack |
-| Hold met at every corner | open: FF -8.2 ps over 88 endpoints, TT -5.9 ps over 24, SS -3.3 ps over 4; shift mode -51.8 ps at SS over 32 SE pins from `scan_en` | release run: slack |
-| Slew 320 ps | open: 3 pins, worst 341.4 ps at SS | release run: electrical |
-| Clock-pin slew 60 ps at TT | open: one pin at 67.95 ps | release run: clocks |
-| Port-register clock skew 5% of the period | 43.2 ps at SS against 47.05 ps (`clk`), 3.1 ps (`fabric_clk`) | release run: clocks |
-| Size about 125,000 placed cells (limit 250,000) | 126,286 placed cells; sign-off size 104,279 logic cells, buffers and ties aside | release run: size |
-| Utilization 53% of the L | 56.9% of the 39,875 um2 L core | release project checks |
-| SLVT at most 28% of cells | 23.3% of 126,286 cells | release project checks |
-| Micro-rotation loops closed with no exception | worst angle unit +109.4 ps (unit 3), worst lane +170.1 ps (lane 2); every unit in doc/plan.rst | release project checks, SS extracted |
-| Coverage 90% of lines and branches | 99.25% of lines (1,456 of 1,467), 99.03% of branches (818 of 826) | release run: coverage |
-| Scan: 16 chains, 0 to 14 within 10% | 842 to 843 `clk` flops in chains 0 to 14, chain 15 86 `fabric_clk` flops; shift simulation 16 of 16 on the final netlist | release project checks |
-| Routing with no overflow, clean detailed route | global route 0 overflow; detailed route 0 router violations after 7 iterations; routing check: 0 opens, shorts or rule violations | layout D routes; release run: routing |
-| DRC, LVS | both pass (DRC deck, 258 rules; LVS traces metal and vias to the cells' pins, SRAMs as LEF black boxes) | release run: drc, lvs |
-| Power at the workload | 45.05 mW at TT: 19.8 mW in the cells (clock 5.89, sequential 6.77, combinational 7.17), 25.2 mW for the eight SRAMs, mostly the assumed 3 mW each (an estimate) | release run: power |
-| Static IR drop 3% per rail | VDD 1.34% (9.41 mV), VSS 1.12% (7.86 mV), estimates | release run: ir |
-| GDS, LEF abstract of the L, Liberty, SPEF | built by `make handoff`; views/ holds the LEF and both Liberty models of this layout, equal to the rebuilt ones; view checks pass (Liberty setup, hold and clock to output within 0.12 ps of the layout at SS and FF; the LEF outline, cover and 207 pins equal to the GDS) | release run: rebuilt; `make check-liberty check-lef` |
+| Verdict | SIGNOFF PASS: 29 checks pass, 5 have nothing to judge | layout F run |
+| Throughput: lanes x cycles per detection at most 192,000 | 6 x 27,476 = 164,856 | layout F run: bench and goal |
+| `clk` 941 ps at SS | met, worst +25.3 ps (extracted, 5% OCV); all 46 clock-gate enables met, worst +65.5 ps | layout F run: slack; ECO check |
+| `fabric_clk` 1,876 ps at SS | met | layout F run: slack |
+| Hold met at every corner | met in both modes: FF +0.2 ps, TT +7.3 ps, SS +10.7 ps (the shift mode's worst are the same paths) | layout F run: slack |
+| Slew 320 ps | met: worst 308.5 ps at SS | layout F run: electrical |
+| Capacitance | met: worst 17.8 fF against 23.04 fF | layout F run: electrical |
+| Clock-pin slew 60 ps at TT | met: worst 43.85 ps | layout F run: clocks |
+| Port-register clock skew 5% of the period | 43.2 ps at SS against 47.05 ps (`clk`), 3.1 ps (`fabric_clk`) | layout F run: clocks |
+| Size about 125,000 placed cells (limit 250,000) | 126,989 placed cells; sign-off size 104,279 logic cells, buffers and ties aside | layout F run: size |
+| Utilization 53% of the L | 57.1% of the 39,875 um2 L core | layout F project checks |
+| SLVT at most 28% of cells | 23.2% of 126,989 cells | layout F project checks |
+| Micro-rotation loops closed with no exception | worst angle unit +109.7 ps (unit 3), worst lane +173.4 ps (lane 2); every unit in doc/plan.rst | layout F project checks, SS extracted |
+| Coverage 90% of lines and branches | 99.25% of lines (1,456 of 1,467), 99.03% of branches (818 of 826) | layout F run: coverage |
+| Scan: 16 chains, 0 to 14 within 10% | 842 to 843 `clk` flops in chains 0 to 14, chain 15 86 `fabric_clk` flops; shift simulation 16 of 16 on the final netlist | layout F project checks |
+| Routing with no overflow, clean detailed route | global route 0 overflow; detailed route 0 router violations after 8 iterations; routing check: 0 opens, shorts or rule violations | layout F routes; layout F run: routing |
+| DRC, LVS | both pass (DRC deck, 258 rules; LVS traces metal and vias to the cells' pins, SRAMs as LEF black boxes) | layout F run: drc, lvs |
+| Power at the workload | 45.07 mW at TT: 19.8 mW in the cells (clock 5.90, sequential 6.77, combinational 7.17), 25.2 mW for the eight SRAMs, mostly the assumed 3 mW each (an estimate) | layout F run: power |
+| Static IR drop 3% per rail | VDD 1.27% (8.89 mV), VSS 1.03% (7.24 mV), estimates | layout F run: ir |
+| GDS, LEF abstract of the L, Liberty, SPEF | built by `make handoff`; views/ holds the LEF and both Liberty models of this layout, equal to the rebuilt ones (rebuilt check); view checks pass (Liberty setup, hold and clock to output within 0.14 ps of the layout at SS and FF; the LEF outline, cover and 207 pins equal to the GDS) | layout F run: rebuilt; `make check-liberty check-lef` |
 
 The project needs the installed `signoff` command (version 1.6), OpenROAD,
 OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
@@ -78,6 +83,7 @@ NumPy, and KLayout. Only a SIGNOFF PASS from `signoff` counts as signed off.
 | `make selfcheck` | The reference model's self-checks |
 | `make cases` | Regenerates `tests/cases/` and `rtl/nco_table.sv` from the model |
 | `make synth floorplan pdn place cts groute droute eco final gds abstract` | The flow stages; each reruns only when its inputs' content changes (`eco` checks the routed layout on the sign-off's extraction and makes threshold-voltage swaps only, which change no wire) |
+| `make hold-margins HOLD_REF_SIGNOFF=... HOLD_REF_DB=...` | Derives flow/hold_margins.txt (generated, committed), the detailed-route stage's per-register hold margins, from a whole sign-off run's timing folder and that layout's detailed-route checkpoint |
 | `make signoff` | The flow from a clean checkout to the GDS and LEF abstract, the whole sign-off run (`--record`, `SIGNOFF_JOBS` jobs), then the project's own checks of the same layout (`make project-checks`) and the views' checks |
 | `make handoff` | The hand-off views in `build/flow/handoff`: GDS, LEF abstract, Liberty at SS and FF, the scan-inserted netlist, SPEF and both SDC files (doc/integration.rst) |
 | `make views` | Copies the LEF abstract and both Liberty models of the final layout into `views/`, which the sign-off holds equal to the rebuilt ones |
