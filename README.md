@@ -44,7 +44,9 @@ The figures below come from the whole sign-off run of layout F
 the views and empty pending list of commit b5568be; the `signoff run
 --record -j 12` step took 39 minutes), whose summary lines are in
 runs/layout_f_signoff.txt; its project checks ran on the same views and
-parasitics.
+parasitics. `signoff run signoff/eder_sre.toml --release` on commit
+25f3255's tree then passed with nothing open (SIGNOFF PASS, 30 passed;
+runs/release_1_1_signoff.txt).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
