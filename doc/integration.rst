@@ -364,9 +364,10 @@ top's own hold margin at the block's ports and its clock uncertainty apply
 in full. ``scan_en`` is timed in the shift mode from its port with a 0 ns
 minimum input delay and a 4 ns input budget, and meets both.
 
-What the project has not done is listed in the release note (What is open):
-``make signoff`` has not been run from a clean checkout, and figures that
-rest on the SRAM model are estimates.
+One ``make signoff`` from a clean checkout of commit 875d347 rebuilt this
+layout and ended SIGNOFF PASS in 4 h 06 min (release note, The sign-off
+run). What the project has not done is listed in the release note (What is
+open); among it, figures that rest on the SRAM model are estimates.
 
 Release 1.0 (layout D) ended SIGNOFF OPEN on hold (-8.2 ps at FF, -51.8 ps
 at SE pins in the shift mode), three slew pins and one clock pin; its views

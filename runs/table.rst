@@ -21,6 +21,7 @@ release 1.0 (D, base-layer ECO)    whole sign-off run, OPEN     +22.3 ps    met 
 layout F, first ECO swap step      stopped after its check      +25.3 ps *  met         0          -6.8 ps *   0                  0            \-
 layout F, first sign-off start     stopped at rebuilt check     \-          \-          \-         \-          \-                 \-           \-
 release 1.1 (F, base-layer ECO)    whole sign-off run, PASS     +25.3 ps    met         0          +0.2 ps     0                  0            16,991 um2 cells
+clean checkout (875d347)           whole sign-off run, PASS     +25.3 ps    met         0          +0.2 ps     0                  0            16,991 um2 cells
 =================================  ===========================  ==========  ==========  =========  ==========  =================  ===========  =================
 
 Rows marked * read differently: the ECO route step's DRC column is the
@@ -36,3 +37,8 @@ figures are the stage's check on the sign-off's extraction before the
 clock-side swaps, and its first sign-off start stopped at the rebuilt check
 because views/ still held layout D's Liberty models. Release 1.1's hold
 column is the worst of both modes at FF.
+
+The clean-checkout row is ``make signoff`` from an empty build folder on
+commit 875d347, recorded in runs/clean_checkout.rst: it rebuilt layout F,
+with the same final DEF and the same sign-off figures but a simulation's
+run time.

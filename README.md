@@ -35,41 +35,42 @@ slew limit, and gives long clock branches leaf buffers. The router converged
 to no violation in 1 h 47 min. The post-route ECO stage then checks the
 layout on the sign-off's extraction and makes threshold-voltage swaps only,
 which change no wire: here three clock-tree buffers above one failing
-register went from L to SL. `make signoff` has not been run from a clean
-checkout (about five hours on this machine); the run below used the build
-folder in which each stage had been made from the committed scripts.
+register went from L to SL.
 
-The figures below come from the whole sign-off run of layout F
-(`make signoff SIGNOFF_JOBS=12 THREADS=8` on commit c030fdd's scripts with
-the views and empty pending list of commit b5568be; the `signoff run
---record -j 12` step took 39 minutes), whose summary lines are in
-runs/layout_f_signoff.txt; its project checks ran on the same views and
-parasitics. `signoff run signoff/eder_sre.toml --release` on commit
-25f3255's tree then passed with nothing open (SIGNOFF PASS, 30 passed;
-runs/release_1_1_signoff.txt).
+The figures below come from one `make signoff SIGNOFF_JOBS=12 THREADS=8`
+on a clean checkout of commit 875d347 with `build/` empty
+(runs/clean_checkout.rst): synthesis to the hand-off views, the whole
+sign-off run, the project checks and the views checks took 4 h 06 min and
+ended **SIGNOFF PASS** (29 passed; runs/clean_checkout_signoff.txt) with
+every project and views check passing. It rebuilt layout F: the final DEF
+is byte-equal to the one signed off before, and all of the sign-off's
+figures but a simulation's run time are equal to layout F's first run
+(runs/layout_f_signoff.txt). `signoff run signoff/eder_sre.toml --release`
+on commit 25f3255's tree had passed on that layout with nothing open
+(SIGNOFF PASS, 30 passed; runs/release_1_1_signoff.txt).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Verdict | SIGNOFF PASS: 29 checks pass, 5 have nothing to judge | layout F run |
-| Throughput: lanes x cycles per detection at most 192,000 | 6 x 27,476 = 164,856 | layout F run: bench and goal |
-| `clk` 941 ps at SS | met, worst +25.3 ps (extracted, 5% OCV); all 46 clock-gate enables met, worst +65.5 ps | layout F run: slack; ECO check |
-| `fabric_clk` 1,876 ps at SS | met | layout F run: slack |
-| Hold met at every corner | met in both modes: FF +0.2 ps, TT +7.3 ps, SS +10.7 ps (the shift mode's worst are the same paths) | layout F run: slack |
-| Slew 320 ps | met: worst 308.5 ps at SS | layout F run: electrical |
-| Capacitance | met: worst 17.8 fF against 23.04 fF | layout F run: electrical |
-| Clock-pin slew 60 ps at TT | met: worst 43.85 ps | layout F run: clocks |
-| Port-register clock skew 5% of the period | 43.2 ps at SS against 47.05 ps (`clk`), 3.1 ps (`fabric_clk`) | layout F run: clocks |
-| Size about 125,000 placed cells (limit 250,000) | 126,989 placed cells; sign-off size 104,279 logic cells, buffers and ties aside | layout F run: size |
-| Utilization 53% of the L | 57.1% of the 39,875 um2 L core | layout F project checks |
-| SLVT at most 28% of cells | 23.2% of 126,989 cells | layout F project checks |
-| Micro-rotation loops closed with no exception | worst angle unit +109.7 ps (unit 3), worst lane +173.4 ps (lane 2); every unit in doc/plan.rst | layout F project checks, SS extracted |
-| Coverage 90% of lines and branches | 99.25% of lines (1,456 of 1,467), 99.03% of branches (818 of 826) | layout F run: coverage |
-| Scan: 16 chains, 0 to 14 within 10% | 842 to 843 `clk` flops in chains 0 to 14, chain 15 86 `fabric_clk` flops; shift simulation 16 of 16 on the final netlist | layout F project checks |
-| Routing with no overflow, clean detailed route | global route 0 overflow; detailed route 0 router violations after 8 iterations; routing check: 0 opens, shorts or rule violations | layout F routes; layout F run: routing |
-| DRC, LVS | both pass (DRC deck, 258 rules; LVS traces metal and vias to the cells' pins, SRAMs as LEF black boxes) | layout F run: drc, lvs |
-| Power at the workload | 45.07 mW at TT: 19.8 mW in the cells (clock 5.90, sequential 6.77, combinational 7.17), 25.2 mW for the eight SRAMs, mostly the assumed 3 mW each (an estimate) | layout F run: power |
-| Static IR drop 3% per rail | VDD 1.27% (8.89 mV), VSS 1.03% (7.24 mV), estimates | layout F run: ir |
-| GDS, LEF abstract of the L, Liberty, SPEF | built by `make handoff`; views/ holds the LEF and both Liberty models of this layout, equal to the rebuilt ones (rebuilt check); view checks pass (Liberty setup, hold and clock to output within 0.14 ps of the layout at SS and FF; the LEF outline, cover and 207 pins equal to the GDS) | layout F run: rebuilt; `make check-liberty check-lef` |
+| Verdict | SIGNOFF PASS: 29 checks pass, 5 have nothing to judge | clean-checkout run |
+| Throughput: lanes x cycles per detection at most 192,000 | 6 x 27,476 = 164,856 | clean-checkout run: bench and goal |
+| `clk` 941 ps at SS | met, worst +25.3 ps (extracted, 5% OCV); all 46 clock-gate enables met, worst +65.5 ps | clean-checkout run: slack; ECO check |
+| `fabric_clk` 1,876 ps at SS | met | clean-checkout run: slack |
+| Hold met at every corner | met in both modes: FF +0.2 ps, TT +7.3 ps, SS +10.7 ps (the shift mode's worst are the same paths) | clean-checkout run: slack |
+| Slew 320 ps | met: worst 308.5 ps at SS | clean-checkout run: electrical |
+| Capacitance | met: worst 17.8 fF against 23.04 fF | clean-checkout run: electrical |
+| Clock-pin slew 60 ps at TT | met: worst 43.85 ps | clean-checkout run: clocks |
+| Port-register clock skew 5% of the period | 43.2 ps at SS against 47.05 ps (`clk`), 3.1 ps (`fabric_clk`) | clean-checkout run: clocks |
+| Size about 125,000 placed cells (limit 250,000) | 126,989 placed cells; sign-off size 104,279 logic cells, buffers and ties aside | clean-checkout run: size |
+| Utilization 53% of the L | 57.1% of the 39,875 um2 L core | clean-checkout project checks |
+| SLVT at most 28% of cells | 23.2% of 126,989 cells | clean-checkout project checks |
+| Micro-rotation loops closed with no exception | worst angle unit +109.7 ps (unit 3), worst lane +173.4 ps (lane 2); every unit in doc/plan.rst | clean-checkout project checks, SS extracted |
+| Coverage 90% of lines and branches | 99.25% of lines (1,456 of 1,467), 99.03% of branches (818 of 826) | clean-checkout run: coverage |
+| Scan: 16 chains, 0 to 14 within 10% | 842 to 843 `clk` flops in chains 0 to 14, chain 15 86 `fabric_clk` flops; shift simulation 16 of 16 on the final netlist | clean-checkout project checks |
+| Routing with no overflow, clean detailed route | global route 0 overflow; detailed route 0 router violations after 8 iterations; routing check: 0 opens, shorts or rule violations | clean-checkout run: route logs, routing |
+| DRC, LVS | both pass (DRC deck, 258 rules; LVS traces metal and vias to the cells' pins, SRAMs as LEF black boxes) | clean-checkout run: drc, lvs |
+| Power at the workload | 45.07 mW at TT: 19.8 mW in the cells (clock 5.90, sequential 6.77, combinational 7.17), 25.2 mW for the eight SRAMs, mostly the assumed 3 mW each (an estimate) | clean-checkout run: power |
+| Static IR drop 3% per rail | VDD 1.27% (8.89 mV), VSS 1.03% (7.24 mV), estimates | clean-checkout run: ir |
+| GDS, LEF abstract of the L, Liberty, SPEF | built by `make handoff`; views/ holds the LEF and both Liberty models of this layout, equal to the rebuilt ones (rebuilt check); view checks pass (Liberty setup, hold and clock to output within 0.14 ps of the layout at SS and FF; the LEF outline, cover and 207 pins equal to the GDS) | clean-checkout run: rebuilt; `make check-liberty check-lef` |
 
 The project needs the installed `signoff` command (version 1.6), OpenROAD,
 OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
