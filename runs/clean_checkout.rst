@@ -115,6 +115,17 @@ mirroring step that was not repeatable. From detailed route on, the router's
 violation counts per iteration are those of layout F's run, and the result
 is the same layout.
 
+The release bars
+----------------
+
+``signoff run signoff/eder_sre.toml --release -j 10``, with an output
+folder of its own, then ran in the same clone on the same build folder, from
+02:02:10 to 02:38:56 UTC (37 minutes, partly beside a CI run), and ended
+(summary lines in runs/clean_checkout_release.txt)::
+
+    SIGNOFF PASS eder_sre: 30 passed; not applicable: frozen, antenna,
+    levels, faults
+
 What this run leaves open
 -------------------------
 

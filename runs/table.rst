@@ -22,6 +22,7 @@ layout F, first ECO swap step      stopped after its check      +25.3 ps *  met 
 layout F, first sign-off start     stopped at rebuilt check     \-          \-          \-         \-          \-                 \-           \-
 release 1.1 (F, base-layer ECO)    whole sign-off run, PASS     +25.3 ps    met         0          +0.2 ps     0                  0            16,991 um2 cells
 clean checkout (875d347)           whole sign-off run, PASS     +25.3 ps    met         0          +0.2 ps     0                  0            16,991 um2 cells
+clean checkout, release bars       --release run, PASS          +25.3 ps    met         0          +0.2 ps     0                  0            16,991 um2 cells
 =================================  ===========================  ==========  ==========  =========  ==========  =================  ===========  =================
 
 Rows marked * read differently: the ECO route step's DRC column is the

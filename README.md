@@ -46,8 +46,9 @@ every project and views check passing. It rebuilt layout F: the final DEF
 is byte-equal to the one signed off before, and all of the sign-off's
 figures but a simulation's run time are equal to layout F's first run
 (runs/layout_f_signoff.txt). `signoff run signoff/eder_sre.toml --release`
-on commit 25f3255's tree had passed on that layout with nothing open
-(SIGNOFF PASS, 30 passed; runs/release_1_1_signoff.txt).
+then passed on the same clone and build with nothing open (SIGNOFF PASS, 30
+passed; runs/clean_checkout_release.txt), as it had on commit 25f3255's
+tree (runs/release_1_1_signoff.txt).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
