@@ -45,6 +45,7 @@ coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage --out build/signoff/coverage
 
 include flow/flow.mk
+include eco/eco.mk
 
 # CI's placement: global placement, then the constraint, macro and supply
 # gates, the early sign-off and the floorplan and scan check on it
@@ -162,14 +163,17 @@ views: $(FLOW_DIR)/final/eder_sre.lef $(HANDOFF_DIR)/eder_sre_slow.lib $(HANDOFF
 # the abstract's outline and pins against the GDS. Both read the layout as
 # it stands and rebuild nothing.
 VIEWS_CHECK_DIR ?= build/views_check
+VIEWS_DIR ?= views
+CHECK_FINAL_DIR ?= $(FLOW_DIR)/final
+CHECK_HANDOFF_DIR ?= $(HANDOFF_DIR)
 .PHONY: check-liberty check-lef probe-liberty probe-lef
 check-liberty:
 	mkdir -p $(VIEWS_CHECK_DIR)
 	status=0
 	for corner in slow fast; do
-	  CHECK_SIDE=layout CHECK_CORNER=$$corner CHECK_DB=$(FLOW_DIR)/final/eder_sre.odb CHECK_SPEF=$(HANDOFF_DIR)/eder_sre.spef \
+	  CHECK_SIDE=layout CHECK_CORNER=$$corner CHECK_DB=$(CHECK_FINAL_DIR)/eder_sre.odb CHECK_SPEF=$(CHECK_HANDOFF_DIR)/eder_sre.spef \
 	    CHECK_DIR=$(VIEWS_CHECK_DIR) $(OPENROAD) scripts/check_liberty.tcl 2>&1 | tee $(VIEWS_CHECK_DIR)/liberty_layout_$$corner.log || status=1
-	  CHECK_SIDE=model CHECK_CORNER=$$corner CHECK_LIB=views/eder_sre_$$corner.lib CHECK_DIR=$(VIEWS_CHECK_DIR) \
+	  CHECK_SIDE=model CHECK_CORNER=$$corner CHECK_LIB=$(VIEWS_DIR)/eder_sre_$$corner.lib CHECK_DIR=$(VIEWS_CHECK_DIR) \
 	    sta -no_init -exit scripts/check_liberty.tcl 2>&1 | tee $(VIEWS_CHECK_DIR)/liberty_model_$$corner.log || status=1
 	done
 	exit $$status
@@ -177,7 +181,7 @@ check-liberty:
 check-lef:
 	mkdir -p $(VIEWS_CHECK_DIR)
 	source $(FLOW_DIR)/final_settings.sh
-	$${PYTHON_EXE:-python3} scripts/check_lef_gds.py views/eder_sre.lef $(FLOW_DIR)/final/eder_sre.gds $$KLAYOUT_TECH_FILE \
+	$${PYTHON_EXE:-python3} scripts/check_lef_gds.py $(VIEWS_DIR)/eder_sre.lef $(CHECK_FINAL_DIR)/eder_sre.gds $$KLAYOUT_TECH_FILE \
 	  2>&1 | tee $(VIEWS_CHECK_DIR)/lef_gds.log
 
 # Each check must fail on a broken copy of its view: a Liberty model with one
@@ -185,10 +189,10 @@ check-lef:
 # figures it reuses), and abstracts with one pin moved and with the outline
 # made taller (tests/probes/).
 probe-liberty:
-	VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) bash tests/probes/liberty_scaled_arc.sh
+	VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_DIR=$(VIEWS_DIR) bash tests/probes/liberty_scaled_arc.sh
 
 probe-lef:
-	FLOW_DIR=$(FLOW_DIR) VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) bash tests/probes/lef_moved_pin.sh
+	FLOW_DIR=$(FLOW_DIR) FINAL_DIR=$(CHECK_FINAL_DIR) VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_DIR=$(VIEWS_DIR) bash tests/probes/lef_moved_pin.sh
 
 # whole sign-off: the flow from a clean checkout to the GDS and the LEF
 # abstract, the sign-off command in both modes at every corner, then the
@@ -199,11 +203,14 @@ SIGNOFF_JOBS ?= $(THREADS)
 .PHONY: signoff project-checks
 # The Liberty models are built first, since the sign-off holds views/ equal
 # to them, and the views' own checks run after the project checks.
+# Release 1.2's ECO (eco/eco.mk) is built on release 1.1's final database
+# and signed off with its own configuration after release 1.1.
 signoff: $(FLOW_DIR)/final/eder_sre.gds $(FLOW_DIR)/final/eder_sre.lef $(HANDOFF_DIR)/eder_sre_slow.lib $(HANDOFF_DIR)/eder_sre_fast.lib
 	status=0
 	$(SIGNOFF) run $(CONFIG) --record -j $(SIGNOFF_JOBS) --out build/signoff/eder_sre || status=1
 	$(MAKE) --no-print-directory project-checks || status=1
 	$(MAKE) --no-print-directory check-liberty check-lef || status=1
+	$(MAKE) --no-print-directory eco-signoff || status=1
 	exit $$status
 
 project-checks:
@@ -217,7 +224,7 @@ project-checks:
 .PHONY: test-function test-flow ci-short-checks
 test-function: SIGNOFF := nice -n 10 $(SIGNOFF)
 test-function: mutants ci-short-checks
-ci-short-checks: bench .WAIT lanes .WAIT coverage
+ci-short-checks: bench .WAIT lanes .WAIT coverage .WAIT eco-bench
 test-flow: ci-place ci-early ci-gates ci-check probe-scan-chains
 test: test-flow test-function
 

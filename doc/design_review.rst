@@ -233,3 +233,44 @@ Findings from layout F
        (``make hold-margins``, flow/hold_margins.txt, generated). The margins
        rest on layout D's routing: a later layout whose routing moves far
        from D's needs them derived again from its own sign-off run.
+
+Findings from the empty-record ECO (release 1.2)
+------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Finding
+     - Answer
+   * - Synthesis maps a changed module afresh. With the record word changed
+       in ``pairing``, 381 of its 794 outputs and register inputs came out
+       with other cells than in release 1.1, although only four of them
+       changed function.
+     - The ECO's cone finder (``scripts/eco_cone.py``) compares the two
+       netlists by simulation on 65,536 random patterns, not by structure,
+       and copies only what has no equal in the released netlist: 12 cells
+       for ``rec_data[3:0]``. The equivalence check of the sign-off then
+       proves the patched layout against the resynthesized netlist.
+   * - A detailed route of the whole routed database, with only the changed
+       nets' wires removed, rerouted every net: a trial on this ECO passed
+       33 GB at 20% of its first iteration and was stopped (layout D's ECO
+       route step had stopped at 2,971,630 markers).
+     - The changed nets are routed in a scratch session read from the DEF,
+       where every other net within 12 um of their pins is held as special
+       shapes, the rest of the block is fenced off, and the new wires are
+       then written into the patched database. ``make eco-wires`` checks that
+       every other net keeps its pins and wires.
+   * - New cells placed by the stock legalizer sat under other nets' M2
+       wires, and the router left 20 shorts and end-of-line errors against
+       those held wires.
+     - The placement step puts each new cell on the nearest free sites that
+       no held M1, V1 or M2 shape crosses. The 36 nets then routed with no
+       violation.
+   * - The unit fault of release 1.1's post-route ECO stage (its counts are
+       under 0 ps, not under 5 ps).
+     - The ECO's own repair step (``scripts/eco_repair.tcl``) gives
+       ``find_timing_paths`` its margins in ps, the timer's unit, and was seen
+       to count paths when its hold margin was raised (the record of the
+       ECO). Release 1.1's stage stays as it is, so that release 1.1 still
+       rebuilds byte for byte; its finding above stays open.

@@ -92,9 +92,16 @@ Bits         Field
 [35:16]      velocity, signed, ``fd - fu`` in 1/2048 bin
 [15:0]       detection: amplitude, [15:10] exponent, [9:0] mantissa;
              lost: dropped-frame count since the compute reset (saturating)
+[3:2]        empty: model order of the up chirp (0, 1 or 2)
+[1:0]        empty: model order of the down chirp (0, 1 or 2)
 ===========  ==============================================================
 
-Empty and lost records carry zeros in [56:16], and empty records zeros in [15:0].
+Empty and lost records carry zeros in [56:16], and empty records zeros in
+[15:4]. An empty record is written when either chirp found no return, so at
+least one of its two orders is 0: the pairs (0,0), (0,1), (0,2), (1,0) and
+(2,0) can occur. The orders in an empty record come with release 1.2, the
+empty-record ECO on release 1.1's layout. Release 1.1 writes zeros in [3:0]
+of an empty record.
 Every peak yields one or two records and its last one has bit 63 set, so the fabric
 can count peaks. Records leave in the order in which their peaks were accepted.
 

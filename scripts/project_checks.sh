@@ -9,6 +9,7 @@
 #   SIGNOFF_DIR   the sign-off run's folder (default build/signoff/eder_sre)
 #   CHECKS_DIR    where the logs go (default build/project_checks)
 #   CHECKS        names of the checks to run (default all)
+#   DESIGN_JSON   design file list for the reset check (default design.json)
 set -uo pipefail
 
 FLOW_DIR=${FLOW_DIR:-build/flow}

@@ -6,14 +6,15 @@
 set -euo pipefail
 
 check=${VIEWS_CHECK_DIR:-build/views_check}
+views=${VIEWS_DIR:-views}
 probe=$check/probe_liberty
 mkdir -p "$probe"
 test -s "$check/layout_slow.txt"
 cp "$check/layout_slow.txt" "$check/eder_sre_view.v" "$probe/"
 
-if ! CHECK_SIDE=model CHECK_CORNER=slow CHECK_LIB=views/eder_sre_slow.lib CHECK_DIR=$probe \
+if ! CHECK_SIDE=model CHECK_CORNER=slow CHECK_LIB="$views/eder_sre_slow.lib" CHECK_DIR=$probe \
     sta -no_init -exit scripts/check_liberty.tcl > "$probe/view.log" 2>&1; then
-  echo "probe-liberty: the check failed views/eder_sre_slow.lib itself, see $probe/view.log"
+  echo "probe-liberty: the check failed $views/eder_sre_slow.lib itself, see $probe/view.log"
   exit 1
 fi
 
@@ -30,8 +31,8 @@ awk 'BEGIN {state = 0}
        state = 3
      }
      {print}
-     END {if (state != 3) exit 1}' views/eder_sre_slow.lib > "$probe/eder_sre_slow.lib"
-test "$(diff views/eder_sre_slow.lib "$probe/eder_sre_slow.lib" | grep -c '^>')" -eq 1
+     END {if (state != 3) exit 1}' "$views/eder_sre_slow.lib" > "$probe/eder_sre_slow.lib"
+test "$(diff "$views/eder_sre_slow.lib" "$probe/eder_sre_slow.lib" | grep -c '^>')" -eq 1
 
 if CHECK_SIDE=model CHECK_CORNER=slow CHECK_LIB=$probe/eder_sre_slow.lib CHECK_DIR=$probe \
     sta -no_init -exit scripts/check_liberty.tcl > "$probe/scaled.log" 2>&1; then
