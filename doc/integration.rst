@@ -19,6 +19,26 @@ layout C's whole run (the record "Timing repair before detailed routing
 (layout C)"). Figures that rest on the
 typical-only SRAM model are marked as estimates.
 
+Release 1.2
+-----------
+
+Release 1.2 changes the empty record only: its bits [3:2] carry the up
+chirp's model order and [1:0] the down chirp's, where release 1.1 wrote
+zeros (interface description, Detection records). A fabric that reads the
+orders can tell which chirp found no return. One that ignores [15:0] of an
+empty record needs no change. The ports, their budgets, the record order and
+the throughput are those of release 1.1.
+
+Release 1.2's layout is release 1.1's with an ECO of 12 cells and 36
+rerouted nets inside the pairing unit (runs/eco_empty_orders.rst). Its
+outline, pins, clock tree and every other cell and wire are unchanged, and
+its LEF abstract is byte-equal to release 1.1's. Its Liberty models are
+kept apart in ``views/empty_orders/`` and differ from release 1.1's by
+0.586 um2 of cell area and by at most a few hundredths of a ps in the arcs.
+``make eco-handoff`` writes the whole set of release 1.2's hand-off views to
+``build/eco/empty_orders/handoff``. The rest of these notes hold for both
+releases, with figures from release 1.1 unless release 1.2 is named.
+
 Outline and pins
 ----------------
 

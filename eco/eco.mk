@@ -216,5 +216,7 @@ probe-eco-repair: $(ECO_DIR)/route/routed.odb
 	  $(ECO_OPENROAD) scripts/eco_repair.tcl > $(ECO_DIR)/probe_repair/repair.log 2>&1 || true
 	head -1 $(ECO_DIR)/probe_repair/repair.txt
 	count=$$(sed -n '1s/^[0-9]* endpoints, \([0-9]*\) paths under the margins.*/\1/p' $(ECO_DIR)/probe_repair/repair.txt)
-	test -n "$$count" && test "$$count" -gt 0
+	if [ -z "$$count" ] || [ "$$count" -eq 0 ]; then
+	  echo "probe-eco-repair: the repair step counted no path under a 100 ps hold margin"; exit 1
+	fi
 	echo "probe-eco-repair: the repair step counted $$count paths under a 100 ps hold margin, as it must"

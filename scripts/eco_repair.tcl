@@ -100,17 +100,23 @@ set endpoints [lsort -unique $endpoints]
 # SDC's time unit, as find_timing_paths takes them.
 set setup_margin $::env(REPAIR_SETUP_MARGIN)
 set hold_margin $::env(REPAIR_HOLD_MARGIN)
+# Each failing path comes as a pair of its check (max or min) and the path.
 proc failing {setup_margin hold_margin} {
   global endpoints
-  set paths [find_timing_paths -path_delay max -scenes slow -to $endpoints -slack_max $setup_margin \
-    -group_path_count 100000 -endpoint_path_count 1]
+  set paths {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -to $endpoints -slack_max $setup_margin \
+    -group_path_count 100000 -endpoint_path_count 1] {
+    lappend paths [list max $path]
+  }
   foreach free {0 1} {
     if {$free} {
       shift_hold_setup
     }
     foreach corner {fast typical slow} {
-      lappend paths {*}[find_timing_paths -path_delay min -scenes $corner -to $endpoints -slack_max $hold_margin \
-        -group_path_count 100000 -endpoint_path_count 1]
+      foreach path [find_timing_paths -path_delay min -scenes $corner -to $endpoints -slack_max $hold_margin \
+        -group_path_count 100000 -endpoint_path_count 1] {
+        lappend paths [list min $path]
+      }
     }
     if {$free} {
       shift_hold_restore
@@ -122,17 +128,18 @@ proc failing {setup_margin hold_margin} {
 set report [open $::env(REPAIR_REPORT) w]
 set paths [failing $setup_margin $hold_margin]
 puts $report "[llength $endpoints] endpoints, [llength $paths] paths under the margins (setup $setup_margin ps, hold $hold_margin ps)"
-foreach path $paths {
-  puts $report [format "  %s %s %.1f ps" [get_property $path path_delay] [get_full_name [get_property $path endpoint]] \
-    [get_property $path slack]]
+foreach pair $paths {
+  lassign $pair check path
+  puts $report [format "  %s %s %.1f ps" $check [get_full_name [get_property $path endpoint]] [get_property $path slack]]
 }
 
 # swaps on the ECO's own cells along each failing path
 set prefix $::env(REPAIR_CELLS)
 set swaps 0
 set swap_file [open $::env(REPAIR_SWAPS) w]
-foreach path $paths {
-  set to [expr {[get_property $path path_delay] eq "min" ? "L" : "SL"}]
+foreach pair $paths {
+  lassign $pair check path
+  set to [expr {$check eq "min" ? "L" : "SL"}]
   foreach point [get_property $path points] {
     set cell [get_cells -quiet -of_objects [get_property $point pin]]
     if {$cell eq "" || ![string match $prefix [get_full_name $cell]]} {
