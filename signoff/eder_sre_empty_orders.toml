@@ -21,7 +21,8 @@ reason = "the released drivers of rec_data[3:0] (OA211) and the NAND2 that fed o
 
 # the patch's planned size: 12 cells of the resynthesized cones, the 8
 # released cells that drove only the old ones, no start cell moved, and the
-# 36 nets whose pins changed
+# 36 nets whose pins changed with the 4 nets removed with the old cones (the
+# figure counts both; the first run's goal of 36 left the 4 out)
 [[goal]]
 figure = "cells_added"
 max = 12
@@ -36,7 +37,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 36
+max = 40
 
 [[mode]]
 name = "func"
