@@ -262,8 +262,8 @@ Findings from the empty-record ECO (release 1.2)
        then written into the patched database. ``make eco-wires`` checks that
        every other net keeps its pins and wires.
    * - New cells placed by the stock legalizer sat under other nets' M2
-       wires, and the router left 20 shorts and end-of-line errors against
-       those held wires.
+       wires, and after three iterations the router still had 18 shorts,
+       end-of-line and cut errors against those held wires.
      - The placement step puts each new cell on the nearest free sites that
        no held M1, V1 or M2 shape crosses. The 36 nets then routed with no
        violation.
@@ -274,3 +274,11 @@ Findings from the empty-record ECO (release 1.2)
        to count paths when its hold margin was raised (the record of the
        ECO). Release 1.1's stage stays as it is, so that release 1.1 still
        rebuilds byte for byte; its finding above stays open.
+   * - The router keeps its spacing to special shapes but not the LEF's
+       20 nm corner spacing: release 1.2's layout has nine convex corners of
+       rerouted nets 17 to 20 nm from held nets (sign-off routing check),
+       three of them M3.S.6 errors in the deck.
+     - Open, in signoff/pending. Grown held shapes stopped the router from
+       converging, and obstructions over the held shapes involved left three
+       corners at via stacks on pins in place (runs/eco_empty_orders.rst).
+       Release 1.2 is not signed off; release 1.1 is.

@@ -36,7 +36,10 @@ its LEF abstract is byte-equal to release 1.1's. Its Liberty models are
 kept apart in ``views/empty_orders/`` and differ from release 1.1's by
 0.586 um2 of cell area and by at most a few hundredths of a ps in the arcs.
 ``make eco-handoff`` writes the whole set of release 1.2's hand-off views to
-``build/eco/empty_orders/handoff``. The rest of these notes hold for both
+``build/eco/empty_orders/handoff``. Release 1.2 is not signed off: nine
+corners of its rerouted wires are 17 to 20 nm from other nets' corners,
+against 20 nm (release note), so its GDS is not for tape-out until those are
+closed, while its abstract and timing models can already be used. The rest of these notes hold for both
 releases, with figures from release 1.1 unless release 1.2 is named.
 
 Outline and pins

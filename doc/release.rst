@@ -36,7 +36,44 @@ Generated views             ``views/empty_orders/``: the LEF abstract and both
                             eco-views``), held equal to their rebuild
 ==========================  ====================================================
 
-RELEASE_1_2_STATUS
+**Release 1.2 is not signed off.** Its configuration's whole sign-off run
+ends SIGNOFF_2 (runs/eco_empty_orders_signoff_2.txt): every check passes but
+routing, with nine convex corners of rerouted nets 17 to 20 nm from held
+nets' corners against the LEF's 20 nm, and drc, where three of those M3
+corners break M3.S.6. Both stand in signoff/pending with their cause. The
+ECO routes its 36 nets with every other net held as special shapes, and the
+router does not keep the corner spacing against those; growing the held
+shapes and blocking the corners that were found were tried and did not
+close them (runs/eco_empty_orders.rst). Release 1.1 therefore stays the
+signed-off release.
+
+=======================  ======================================================
+Item                     Release 1.2 (ECO sign-off run unless named)
+=======================  ======================================================
+Frozen                   ports, pins, pin order, outline, clock tree and
+                         placement unchanged against release 1.1's final
+                         database; the 8 removed cells excepted
+Size of the ECO          12 cells added, 8 removed, none moved, 40 nets
+                         rerouted (36 routed, 4 removed), each within its goal
+Other nets               127,222 nets and both supply nets keep their pins and
+                         wires (``make eco-wires``)
+Function                 bench with the five directed empty records, mutants,
+                         coverage, gatesim, equiv and rtl pass; 27,476 cycles
+                         per detection, as in release 1.1
+Timing                   SS setup +25.3 ps and hold +0.2 ps at worst, on
+                         release 1.1's paths; at the 1,002 endpoints the ECO's
+                         nets reach, FF hold went from +9.4 to +11.7 ps
+                         (``make eco-timing``)
+Routing, DRC             open: 9 corner spacings, 3 M3.S.6
+Project, views checks    pass; the view probes fail on broken copies of the
+                         ECO's views, as they must
+=======================  ======================================================
+
+The ECO's hand-off views come from ``make eco-handoff``. Its LEF abstract is
+byte-equal to release 1.1's, and its Liberty models differ by 0.586 um2 of
+area and at most 0.015 ps in any arc. Not done for release 1.2: ``make
+signoff`` from a clean checkout, which now runs release 1.1 and then the ECO
+(about five hours), and ``signoff run --release`` on its configuration.
 
 Release 1.1
 -----------

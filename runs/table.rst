@@ -23,7 +23,20 @@ layout F, first sign-off start     stopped at rebuilt check     \-          \-  
 release 1.1 (F, base-layer ECO)    whole sign-off run, PASS     +25.3 ps    met         0          +0.2 ps     0                  0            16,991 um2 cells
 clean checkout (875d347)           whole sign-off run, PASS     +25.3 ps    met         0          +0.2 ps     0                  0            16,991 um2 cells
 clean checkout, release bars       --release run, PASS          +25.3 ps    met         0          +0.2 ps     0                  0            16,991 um2 cells
+ECO trial, whole-block route       stopped in detailed route    \-          \-          \-         \-          \-                 \- *         \-
+ECO trial, stock legalizer         stopped in ECO route step    \-          \-          \-         \-          0                  18 *         \-
+release 1.2 ECO, first run        whole sign-off run, FAIL     +25.3 ps    met         0          +0.2 ps     0                  3 *          16,991 um2 cells
+release 1.2 ECO, second run        whole sign-off run, SIGNOFF_2  +25.3 ps    met         0          +0.2 ps     0                  3 *          16,991 um2 cells
 =================================  ===========================  ==========  ==========  =========  ==========  =================  ===========  =================
+
+The four ECO rows are recorded in runs/eco_empty_orders.rst. The whole-block
+trial was stopped at 20% of the router's first iteration, at 33 GB, and the
+legalizer trial's DRC column is the scratch router's markers after its
+third iteration, all against held wires; it was stopped there. The two
+sign-off runs' DRC column counts the deck's M3.S.6 errors; their routing
+check also found nine corner spacings under 20 nm (signoff/pending). The
+first run failed on those and on the nets-rerouted goal, whose first bound
+left out the nets removed with the old cones.
 
 Rows marked * read differently: the ECO route step's DRC column is the
 router's marker count at 60% of its first iteration, and layout E's figures

@@ -100,13 +100,26 @@ set endpoints [lsort -unique $endpoints]
 # SDC's time unit, as find_timing_paths takes them.
 set setup_margin $::env(REPAIR_SETUP_MARGIN)
 set hold_margin $::env(REPAIR_HOLD_MARGIN)
-# Each failing path comes as a pair of its check (max or min) and the path.
+# Each failing path comes as its check (max or min), endpoint, slack and
+# cells, read at once: a path found before the shift mode's case analysis
+# changes is not valid after it.
+proc path_entry {check path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell ne "" && [lsearch -exact $cells [get_full_name $cell]] < 0} {
+      lappend cells [get_full_name $cell]
+    }
+  }
+  return [list $check [get_full_name [get_property $path endpoint]] [get_property $path slack] $cells]
+}
+
 proc failing {setup_margin hold_margin} {
   global endpoints
   set paths {}
   foreach path [find_timing_paths -path_delay max -scenes slow -to $endpoints -slack_max $setup_margin \
     -group_path_count 100000 -endpoint_path_count 1] {
-    lappend paths [list max $path]
+    lappend paths [path_entry max $path]
   }
   foreach free {0 1} {
     if {$free} {
@@ -115,7 +128,7 @@ proc failing {setup_margin hold_margin} {
     foreach corner {fast typical slow} {
       foreach path [find_timing_paths -path_delay min -scenes $corner -to $endpoints -slack_max $hold_margin \
         -group_path_count 100000 -endpoint_path_count 1] {
-        lappend paths [list min $path]
+        lappend paths [path_entry min $path]
       }
     }
     if {$free} {
@@ -128,23 +141,23 @@ proc failing {setup_margin hold_margin} {
 set report [open $::env(REPAIR_REPORT) w]
 set paths [failing $setup_margin $hold_margin]
 puts $report "[llength $endpoints] endpoints, [llength $paths] paths under the margins (setup $setup_margin ps, hold $hold_margin ps)"
-foreach pair $paths {
-  lassign $pair check path
-  puts $report [format "  %s %s %.1f ps" $check [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+foreach entry $paths {
+  lassign $entry check endpoint slack cells
+  puts $report [format "  %s %s %.1f ps" $check $endpoint $slack]
 }
 
 # swaps on the ECO's own cells along each failing path
 set prefix $::env(REPAIR_CELLS)
 set swaps 0
 set swap_file [open $::env(REPAIR_SWAPS) w]
-foreach pair $paths {
-  lassign $pair check path
+foreach entry $paths {
+  lassign $entry check endpoint slack cells
   set to [expr {$check eq "min" ? "L" : "SL"}]
-  foreach point [get_property $path points] {
-    set cell [get_cells -quiet -of_objects [get_property $point pin]]
-    if {$cell eq "" || ![string match $prefix [get_full_name $cell]]} {
+  foreach name $cells {
+    if {![string match $prefix $name]} {
       continue
     }
+    set cell [get_cells $name]
     set master [get_property $cell ref_name]
     set partner ""
     if {$to eq "L"} {
@@ -153,9 +166,9 @@ foreach pair $paths {
       regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} partner
     }
     if {$partner ne "" && $partner ne $master} {
-      replace_cell [get_full_name $cell] $partner
-      puts $swap_file [list [get_full_name $cell] $partner]
-      puts $report "  swap [get_full_name $cell] $master to $partner"
+      replace_cell $name $partner
+      puts $swap_file [list $name $partner]
+      puts $report "  swap $name $master to $partner"
       incr swaps
     }
   }

@@ -17,6 +17,42 @@ The design is described in [doc/plan.rst](doc/plan.rst), the ports and records i
 
 ## Status
 
+Release 1.2 (doc/release.rst) is release 1.1 with one functional ECO: an
+empty record now carries the up chirp's model order in [3:2] and the down
+chirp's in [1:0] (doc/interface.rst). The change went into release 1.1's
+routed layout as patches (`eco/empty_orders/`) and a scripted ECO
+(`eco/eco.mk`, runs/eco_empty_orders.rst), and release 1.1's sources, flow
+and views stay on main unchanged. **Release 1.2 is not signed off**: its whole sign-off run ends SIGNOFF_2,
+with nine corner-spacing misses in the routing check and three M3.S.6 errors
+in the DRC open in signoff/pending (the router does not keep the 20 nm
+corner spacing against the nets that the ECO holds fixed; three attempts
+are in runs/eco_empty_orders.rst). Every other check of its configuration
+passes, and so do the project and views checks on its layout. **Release
+1.1 stays the signed-off release.** The figures below come from the ECO's
+second whole sign-off run (`make eco-signoff SIGNOFF_JOBS=12 THREADS=8`
+on the tree of commit 11d27eb, runs/eco_empty_orders_signoff_2.txt) and
+the ECO stages of commit ce83f0c on release 1.1's final database, which
+the clean-checkout run of commit 875d347 rebuilt byte for byte. No
+`make signoff` from a clean checkout has run the ECO yet.
+
+| ECO target | Goal | Measured | Run |
+|---|---|---|---|
+| Frozen against release 1.1 | ports, pins, pin order, outline, clock tree, placement | unchanged (frozen check, 7 items; the 8 removed cells excepted) | ECO sign-off run |
+| Cells added | at most 12 | 12 | ECO sign-off run: goals |
+| Cells removed | at most 8 | 8 | ECO sign-off run: goals |
+| Start cells moved | 0 | 0 | ECO sign-off run: goals |
+| Nets rerouted | at most 40 (36 routed, 4 removed) | 40; the first run's goal of 36 left out the removed nets | ECO sign-off run: goals |
+| Every other net keeps its wires | all | 127,222 nets and both supplies unchanged | `make eco-wires` |
+| Directed empty records (0,0), (0,1), (0,2), (1,0), (2,0) | whole record equal to the model's | pass; on release 1.1's RTL 4 of 5 fail | ECO sign-off run: bench; runs/empty_orders_bench_on_release_1_1.txt |
+| Cycles per detection | unchanged | 27,476 (6 x 27,476 = 164,856 against 192,000) | ECO sign-off run: bench and goals |
+| Bench, mutants, coverage, gatesim, equiv, rtl | pass | pass | ECO sign-off run |
+| Setup and hold | met at every corner, both modes | SS +25.3 ps, hold +0.2 ps at worst (release 1.1's paths); at the 1,002 endpoints that the ECO's nets reach, hold at FF +9.4 ps before and +11.7 ps after | ECO sign-off run: slack; `make eco-timing` |
+| Routing and DRC | clean | **open**: 9 corners 17 to 20 nm apart (routing), 3 of them M3.S.6 (DRC) | ECO sign-off runs 1 and 2 |
+| Project and views checks | pass | pass (utilization 57.1%, SLVT 23.2%, loops +109.7 ps, Liberty within 0.14 ps, LEF equal to the GDS) | ECO sign-off run |
+| View probes on the ECO's views | fail on broken views | failed on the scaled arc and both broken abstracts | `make probe-liberty probe-lef` |
+
+### Release 1.1
+
 The block is **signed off**. Release 1.1 (doc/release.rst) is layout F with
 its base-layer ECO, and its whole sign-off run ends **SIGNOFF PASS**: 29
 checks passed, and frozen, antenna, levels, faults and record had nothing to
@@ -82,19 +118,25 @@ NumPy, and KLayout. Only a SIGNOFF PASS from `signoff` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make -j3 test` | What CI runs: sign-off's lock, design, bench, mutants and coverage checks, the lane-count lint, the flow through global placement, `signoff run --early` on that database, the floorplan and scan check, and the scan-chain probe |
+| `make -j3 test` | What CI runs: sign-off's lock, design, bench, mutants and coverage checks, the same lock, design and bench checks on release 1.2's patched sources, the lane-count lint, the flow through global placement, `signoff run --early` on that database, the floorplan and scan check, and the scan-chain probe |
 | `make unit` | The unit benches |
 | `make selfcheck` | The reference model's self-checks |
 | `make cases` | Regenerates `tests/cases/` and `rtl/nco_table.sv` from the model |
 | `make synth floorplan pdn place cts groute droute eco final gds abstract` | The flow stages; each reruns only when its inputs' content changes (`eco` checks the routed layout on the sign-off's extraction and makes threshold-voltage swaps only, which change no wire) |
 | `make hold-margins HOLD_REF_SIGNOFF=... HOLD_REF_DB=...` | Derives flow/hold_margins.txt (generated, committed), the detailed-route stage's per-register hold margins, from a whole sign-off run's timing folder and that layout's detailed-route checkpoint |
-| `make signoff` | The flow from a clean checkout to the GDS and LEF abstract, the whole sign-off run (`--record`, `SIGNOFF_JOBS` jobs), then the project's own checks of the same layout (`make project-checks`) and the views' checks |
+| `make signoff` | The flow from a clean checkout to the GDS and LEF abstract, the whole sign-off run (`--record`, `SIGNOFF_JOBS` jobs), then the project's own checks of the same layout (`make project-checks`) and the views' checks; then release 1.2's ECO on that layout and `make eco-signoff` |
 | `make handoff` | The hand-off views in `build/flow/handoff`: GDS, LEF abstract, Liberty at SS and FF, the scan-inserted netlist, SPEF and both SDC files (doc/integration.rst) |
 | `make views` | Copies the LEF abstract and both Liberty models of the final layout into `views/`, which the sign-off holds equal to the rebuilt ones |
 | `make check-liberty check-lef` | The Liberty models' setup, hold and clock-to-output against the layout's own timing, and the LEF's outline and pins against the GDS (`make probe-liberty probe-lef` must see each fail on a broken copy) |
 | `make probe-handoff` | Cuts one net out of a copy of the hand-off SPEF and passes only if the Liberty step stops on it |
 | `make probe-scan-chains` | Cuts one scan chain in a copy of the placed database and passes only if both chain walkers fail on it (part of `make test`) |
 | `make bench`, `make mutants`, `make coverage` | Sign-off's function checks |
+| `make eco-sources`, `make eco-bench`, `make eco-cases` | Release 1.2: applies the patches in `eco/empty_orders/` to a copy in `build/eco/empty_orders/src`, runs the sign-off's lock, design and bench checks on it, and regenerates its cases from its model to compare them |
+| `make eco-final` | Release 1.2's layout from release 1.1's final database: synthesis of the patched copy, the changed cones, placement of the new cells, routing of the changed nets only, repair and the final views (`eco/eco.mk`) |
+| `make eco-signoff` | The wire check, the whole sign-off run of `signoff/eder_sre_empty_orders.toml`, and the project and views checks on release 1.2's layout (part of `make signoff`) |
+| `make eco-timing`, `make eco-wires` | Setup and hold before and after the ECO at the endpoints that its nets reach, in both modes; the check that every other net keeps its pins and wires |
+| `make eco-handoff`, `make eco-views` | Release 1.2's hand-off views in `build/eco/empty_orders/handoff`, and its LEF and Liberty models copied into `views/empty_orders/` |
+| `make probe-eco-wires probe-eco-repair` | The wire check must fail on a DEF with one other net moved, and the repair step must count paths under a 100 ps hold margin |
 | `make scan-shift x-check loop-paths` | The project's scan shift simulation, four-state reset check and loop-path report on the placed database |
 
 Results go to `build/`. Run records are in `runs/`.
