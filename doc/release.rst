@@ -37,7 +37,7 @@ Generated views             ``views/empty_orders/``: the LEF abstract and both
 ==========================  ====================================================
 
 **Release 1.2 is not signed off.** Its configuration's whole sign-off run
-ends SIGNOFF_2 (runs/eco_empty_orders_signoff_2.txt): every check passes but
+ends SIGNOFF OPEN, 28 passed (runs/eco_empty_orders_signoff_2.txt): every check passes but
 routing, with nine convex corners of rerouted nets 17 to 20 nm from held
 nets' corners against the LEF's 20 nm, and drc, where three of those M3
 corners break M3.S.6. Both stand in signoff/pending with their cause. The

@@ -91,7 +91,7 @@ the sign-off does and times the 1,002 endpoints that the 36 nets reach
 setup or hold margin, in the functional mode or in the shift mode's hold
 paths, so it swapped no cell. Unlike release 1.1's post-route ECO stage, it
 gives ``find_timing_paths`` its margins in ps, the timer's unit. With the
-hold margin raised to 100 ps it counted paths, as it must (``make
+hold margin raised to 100 ps it counted 6,006 paths, as it must (``make
 probe-eco-repair``).
 
 ``make eco-timing`` times the same endpoints on release 1.1's final
@@ -137,9 +137,13 @@ Check                      Result on release 1.2's layout
                            pins and wires; 36 nets rerouted, 4 removed
 ``make probe-eco-wires``   fails a copy of the DEF with one other net moved by
                            one unit (net ``_0999_``), as it must
-``make probe-eco-repair``  run once before the repair step's report lines
-                           were fixed, when it stopped on an unknown path
-                           property; not run again since
+``make probe-eco-repair``  with the hold margin at 100 ps the repair step
+                           counts 6,006 paths at the 1,002 endpoints (three
+                           corners, both modes), as it must; none runs
+                           through an SL cell of the ECO, so it swaps none.
+                           Its first two runs stopped on errors of the step,
+                           since mended (an unknown path property, and paths
+                           read after the shift mode's case analysis)
 Project checks             all pass: utilization 57.1%, SLVT 23.2% of 126,993
                            cells, loop paths worst +109.7 ps, SRAM column drop
                            0.87%, scan shift through 16 chains, reset X check,
@@ -197,3 +201,11 @@ routes                        found 7 of the sign-off's 9 corners
 The two trials in the middle rows ran in scratch folders and are not part
 of the committed flow. The nine corners stand in signoff/pending with this
 cause, so release 1.2 is not signed off.
+
+A second whole run on the same layout, with those rows and the goal at 40
+(the tree of commit 11d27eb, 45 minutes), ended SIGNOFF OPEN: 28 checks
+passed, goals 6 of 6, and routing and drc open under their rows
+(runs/eco_empty_orders_signoff_2.txt). Its draw of 50 mutants put none in
+the changed lines of ``pairing``; a mutant made by hand with the two orders
+swapped was caught by the directed run (four records wrong), in a trial
+configuration, not in the sign-off run.

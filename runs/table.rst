@@ -26,7 +26,7 @@ clean checkout, release bars       --release run, PASS          +25.3 ps    met 
 ECO trial, whole-block route       stopped in detailed route    \-          \-          \-         \-          \-                 \- *         \-
 ECO trial, stock legalizer         stopped in ECO route step    \-          \-          \-         \-          0                  18 *         \-
 release 1.2 ECO, first run        whole sign-off run, FAIL     +25.3 ps    met         0          +0.2 ps     0                  3 *          16,991 um2 cells
-release 1.2 ECO, second run        whole sign-off run, SIGNOFF_2  +25.3 ps    met         0          +0.2 ps     0                  3 *          16,991 um2 cells
+release 1.2 ECO, second run        whole sign-off run, OPEN     +25.3 ps    met         0          +0.2 ps     0                  3 *          16,991 um2 cells
 =================================  ===========================  ==========  ==========  =========  ==========  =================  ===========  =================
 
 The four ECO rows are recorded in runs/eco_empty_orders.rst. The whole-block

@@ -22,7 +22,7 @@ empty record now carries the up chirp's model order in [3:2] and the down
 chirp's in [1:0] (doc/interface.rst). The change went into release 1.1's
 routed layout as patches (`eco/empty_orders/`) and a scripted ECO
 (`eco/eco.mk`, runs/eco_empty_orders.rst), and release 1.1's sources, flow
-and views stay on main unchanged. **Release 1.2 is not signed off**: its whole sign-off run ends SIGNOFF_2,
+and views stay on main unchanged. **Release 1.2 is not signed off**: its whole sign-off run ends SIGNOFF OPEN (28 passed),
 with nine corner-spacing misses in the routing check and three M3.S.6 errors
 in the DRC open in signoff/pending (the router does not keep the 20 nm
 corner spacing against the nets that the ECO holds fixed; three attempts
@@ -31,8 +31,10 @@ passes, and so do the project and views checks on its layout. **Release
 1.1 stays the signed-off release.** The figures below come from the ECO's
 second whole sign-off run (`make eco-signoff SIGNOFF_JOBS=12 THREADS=8`
 on the tree of commit 11d27eb, runs/eco_empty_orders_signoff_2.txt) and
-the ECO stages of commit ce83f0c on release 1.1's final database, which
-the clean-checkout run of commit 875d347 rebuilt byte for byte. No
+the ECO stages on release 1.1's final database, which the clean-checkout
+run of commit 875d347 rebuilt byte for byte. The layout was made by the
+ECO stages of commit ce83f0c; those of commit 1807f1d, whose repair step
+was mended since, rebuilt the same final database, DEF and netlist. No
 `make signoff` from a clean checkout has run the ECO yet.
 
 | ECO target | Goal | Measured | Run |
