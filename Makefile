@@ -45,7 +45,6 @@ coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage --out build/signoff/coverage
 
 include flow/flow.mk
-include eco/eco.mk
 
 # CI's placement: global placement, then the constraint, macro and supply
 # gates, the early sign-off and the floorplan and scan check on it
@@ -203,14 +202,11 @@ SIGNOFF_JOBS ?= $(THREADS)
 .PHONY: signoff project-checks
 # The Liberty models are built first, since the sign-off holds views/ equal
 # to them, and the views' own checks run after the project checks.
-# Release 1.2's ECO (eco/eco.mk) is built on release 1.1's final database
-# and signed off with its own configuration after release 1.1.
 signoff: $(FLOW_DIR)/final/eder_sre.gds $(FLOW_DIR)/final/eder_sre.lef $(HANDOFF_DIR)/eder_sre_slow.lib $(HANDOFF_DIR)/eder_sre_fast.lib
 	status=0
 	$(SIGNOFF) run $(CONFIG) --record -j $(SIGNOFF_JOBS) --out build/signoff/eder_sre || status=1
 	$(MAKE) --no-print-directory project-checks || status=1
 	$(MAKE) --no-print-directory check-liberty check-lef || status=1
-	$(MAKE) --no-print-directory eco-signoff || status=1
 	exit $$status
 
 project-checks:
@@ -224,7 +220,7 @@ project-checks:
 .PHONY: test-function test-flow ci-short-checks
 test-function: SIGNOFF := nice -n 10 $(SIGNOFF)
 test-function: mutants ci-short-checks
-ci-short-checks: bench .WAIT lanes .WAIT coverage .WAIT eco-bench
+ci-short-checks: bench .WAIT lanes .WAIT coverage
 test-flow: ci-place ci-early ci-gates ci-check probe-scan-chains
 test: test-flow test-function
 

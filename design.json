@@ -59,6 +59,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=empty_orders",
       "+test=frames",
       "+test=capture_errors",
       "+test=backpressure",

@@ -344,7 +344,7 @@ def check_recovery(rng):
             compare(fixed, m.float_refine_chirp(beats, coarse_bin, cfg), 0, cfg)
             results.append(fixed)
         records = m.pair(results[0], results[1], cfg['range_scale'], 5)
-        if len(records) == 1 and records[0] == m.empty_record(5):
+        if len(records) == 1 and records[0] == m.empty_record(5, results[0]['order'], results[1]['order']):
             empty += 1
     print('     noise only: %d of %d chirps above the default thresholds' % (alarms, 2 * peaks))
     report('noise only: peaks giving one empty record', '%d of %d' % (empty, peaks),

@@ -404,8 +404,8 @@ def record_word(last, kind, tag, index=0, range_value=0, velocity=0, low=0):
             | (range_value & 0xFFFFF) << 36 | (velocity & 0xFFFFF) << 16 | (low & 0xFFFF))
 
 
-def empty_record(tag):
-    return record_word(1, REC_EMPTY, tag)
+def empty_record(tag, up_order, down_order):
+    return record_word(1, REC_EMPTY, tag, low=(up_order & 3) << 2 | (down_order & 3))
 
 
 def lost_record(tag, dropped_count):
@@ -437,7 +437,7 @@ def pair_indices(up_freq, down_freq, n):
 def pair(up, down, range_scale, tag):
     n = min(up['order'], down['order'])
     if n == 0:
-        return [empty_record(tag)]
+        return [empty_record(tag, up['order'], down['order'])]
 
     up_freq = up['freq'][:up['order']]
     down_freq = down['freq'][:down['order']]

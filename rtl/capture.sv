@@ -21,6 +21,7 @@ module capture
   input  logic             release_buffer,
   output logic [1:0][1:0]  buffer_state,
   output logic [1:0][31:0] buffer_frame,
+  output logic [1:0]       buffer_orphan,
   output logic [15:0]      dropped_count,
   output logic             wr_en,
   output logic [2:0]       wr_index,
@@ -186,6 +187,30 @@ module capture
     always_ff @(posedge clk) begin
       if (claim && claim_buffer == 1'(b)) begin
         buffer_frame[b] <= next_frame;
+      end
+    end
+
+    // A FRAME packet keeps a frame from 8 to 1 below its number, whose records can
+    // still follow it. Any other frame is an orphan, because the records after the
+    // packet never name it, or name a later frame of the same number. A start that
+    // meets the packet still takes the old number.
+    logic [31:0] held_distance;
+    logic [31:0] start_distance;
+    logic        held_kept;
+    logic        start_kept;
+
+    assign held_distance = frame_number - buffer_frame[b] - 32'd1;
+    assign start_distance = frame_number - next_frame - 32'd1;
+    assign held_kept = held_distance < 32'd8;
+    assign start_kept = start_distance < 32'd8;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        buffer_orphan[b] <= 1'b0;
+      end else if (claim && claim_buffer == 1'(b)) begin
+        buffer_orphan[b] <= frame_set && !start_kept;
+      end else if (frame_set && buffer_state[b] != BUF_FREE && !held_kept) begin
+        buffer_orphan[b] <= 1'b1;
       end
     end
   end

@@ -90,6 +90,7 @@ module eder_sre
   logic        release_buffer;
   logic [1:0][1:0]  buffer_state;
   logic [1:0][31:0] buffer_frame;
+  logic [1:0]       buffer_orphan;
   logic [15:0] dropped_count;
   logic        wr_en;
   logic [2:0]  wr_index;
@@ -111,6 +112,7 @@ module eder_sre
     .release_buffer (release_buffer),
     .buffer_state   (buffer_state),
     .buffer_frame   (buffer_frame),
+    .buffer_orphan  (buffer_orphan),
     .dropped_count  (dropped_count),
     .wr_en          (wr_en),
     .wr_index       (wr_index),
@@ -127,23 +129,24 @@ module eder_sre
   order_entry_t order;
 
   peak_in u_peak_in (
-    .clk          (clk),
-    .rst          (compute_rst),
-    .pk_valid     (pk_valid),
-    .pk_ready     (pk_ready),
-    .pk_data      (pk_data),
-    .buffer_state (buffer_state),
-    .buffer_frame (buffer_frame),
-    .frame_set    (frame_set),
-    .frame_number (frame_number),
-    .bind_valid   (bind_valid),
-    .bind_buffer  (bind_buffer),
-    .job_valid    (job_valid),
-    .job_ready    (job_ready),
-    .job          (job),
-    .order_valid  (order_valid),
-    .order_ready  (order_ready),
-    .order        (order)
+    .clk           (clk),
+    .rst           (compute_rst),
+    .pk_valid      (pk_valid),
+    .pk_ready      (pk_ready),
+    .pk_data       (pk_data),
+    .buffer_state  (buffer_state),
+    .buffer_frame  (buffer_frame),
+    .buffer_orphan (buffer_orphan),
+    .frame_set     (frame_set),
+    .frame_number  (frame_number),
+    .bind_valid    (bind_valid),
+    .bind_buffer   (bind_buffer),
+    .job_valid     (job_valid),
+    .job_ready     (job_ready),
+    .job           (job),
+    .order_valid   (order_valid),
+    .order_ready   (order_ready),
+    .order         (order)
   );
 
   // SRAM bank: capture writes one macro while the mixer reads another
