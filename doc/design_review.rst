@@ -173,12 +173,16 @@ four more findings. Each is answered here, with the change that followed.
        to the roughly 12,700 SE pins was timed in neither mode.
      - The shift SDC now leaves ``scan_en`` free, with only ``test_mode`` held
        high, so the enable is timed from its 4 ns input budget at the 10 ns test
-       clock, and both the shift and the capture paths are timed there. The
-       functional SDC still holds it low, since in functional operation it is
-       constant. With the enable free, the shift mode also times the reset
-       synchronizers, so the sign-off's reset crossing entry now names both
-       modes. The enable's hold at the SE pins was open in release 1.0
-       (-51.8 ps at SS over 32 pins). Layout F's detailed-route stage repairs
+       clock, and both the shift and the capture paths are timed there, except
+       hold from ``fabric_clk`` into ``u_det_fifo/u_read_sync/meta*`` and from
+       ``fabric_rst_n`` into ``u_fabric_reset_2ff_clk/meta*``, which the shift
+       SDC leaves to the synchronizers. That waiver holds only when the two
+       clocks are pulsed in separate capture cycles, as the integration notes
+       require (Scan test). The functional SDC still holds ``scan_en`` low,
+       since in functional operation it is constant. With the enable free, the
+       shift mode also times the reset synchronizers, so the sign-off's reset
+       crossing entry now names both modes. The enable's hold at the SE pins
+       was open in release 1.0 (-51.8 ps at SS over 32 pins). Layout F's detailed-route stage repairs
        the shift mode's hold paths before routing (the record "Layout F"), and
        its extraction shows none under 0 ps.
    * - The pre-route port-register search followed buffers only and found 66

@@ -127,8 +127,8 @@ words are qualified by them, and each port belongs to one clock, so the SoC need
 no relation between the two. In scan shift both run at 10 ns (see Scan test).
 
 The fabric clock can be stopped while ``det_valid`` is low. The block then fills
-the FIFO (16 records in the array and one in the output register), pairing waits,
-and ``pk_ready`` falls once the peak and order queues are full.
+the FIFO's 16-record array, pairing waits, and ``pk_ready`` falls once the peak
+queue's 4 entries or the record-order queue's 32 are taken.
 
 The skew of the port registers is 43.2 ps on ``clk`` and 3.1 ps on ``fabric_clk``
 at SS, within 5% of each period (47.05 ps on ``clk``).
@@ -140,7 +140,8 @@ Both resets are active low and assert asynchronously at the pins. Each is
 released through a reset synchronizer and a two-flop synchronizer in each domain
 that uses it, so its release needs no timing relation to either clock. The logic
 enters and leaves reset on clock edges, so the clocks must run during a reset. A
-fabric reset needs both clocks, because both sides of the FIFO must see it.
+fabric reset needs both clocks, because both sides of the FIFO must see it. A
+compute reset needs only ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +352,7 @@ inversion of each chain.
 ============  ================  =================  =====================================
 Chains        Clock             Flops              Ports
 ============  ================  =================  =====================================
-0 to 14       ``clk``           841 or 842 each    ``scan_in[14:0]``, ``scan_out[14:0]``
+0 to 14       ``clk``           842 or 843 each    ``scan_in[14:0]``, ``scan_out[14:0]``
 15            ``fabric_clk``    86                 ``scan_in[15]``, ``scan_out[15]``
 ============  ================  =================  =====================================
 
@@ -360,22 +361,30 @@ Control                       Functional                Shift           Capture
 ============================  ========================  ==============  ==============
 ``test_mode``                 0                         1               1
 ``scan_en``                   0                         1               0
-``clk``, ``fabric_clk``       941 ps and 1,876 ps,      10 ns, in       10 ns, in
-                              unrelated                 phase           phase
+``clk``, ``fabric_clk``       941 ps and 1,876 ps,      10 ns, in       10 ns, one
+                              unrelated                 phase           clock a cycle
 ============================  ========================  ==============  ==============
 
-``test_mode`` high forces every clock gate on, holds the SRAMs disabled and
-bypasses the reset synchronizers, which are left out of the chains. Chain 15
-holds only the ``fabric_clk`` flops, so no chain crosses between the clock trees,
-and no chain ends on a synchronizer's first stage. The shift SDC gives both
-clocks the same 10 ns waveform, so the tester drives them in phase, as the scan
-shift simulation does. Loading or unloading the longest chain takes 842 shift
-cycles, which is 8.42 us at 100 MHz.
+``test_mode`` high forces every clock gate on and holds the SRAMs disabled. It
+bypasses each ``reset_sync``, which is left out of the chains, and the
+``sync_2ff`` behind it stays. Chain 15 holds only the ``fabric_clk`` flops, so no
+chain crosses between the clock trees, and no chain ends on a synchronizer's first
+stage. The shift SDC gives both clocks the same 10 ns waveform, so the tester
+drives them in phase in shift, as the scan shift simulation does. Loading or
+unloading the longest chain takes 843 shift cycles, which is 8.43 us at 100 MHz.
 
 The chain lengths are those of the release run's project checks. The scan shift
 simulation in the same checks passed on all 16 chains of the final netlist, with
 ``test_mode`` and ``scan_en`` high, both resets high and both clocks at 10 ns. No
 capture simulation has been run, and no test patterns have been generated.
+
+``clk`` and ``fabric_clk`` are not pulsed in the same capture cycle. The shift SDC
+leaves hold unchecked from ``fabric_clk`` into the first stage of the read-pointer
+synchronizer (``u_det_fifo/u_read_sync/meta*``) and from ``fabric_rst_n`` into
+``u_fabric_reset_2ff_clk/meta*``. The ``clk`` tree's insertion delay is far longer
+than the ``fabric_clk`` tree's (277 ps against 54 ps at FF in the record "First
+clock tree and global route"), so a capture pulse on both clocks would race those
+paths.
 
 Open
 ----

@@ -35,6 +35,7 @@ All inputs are sampled and all outputs launched on the rising edge of their cloc
 ``det_data`` and ``det_valid`` come straight from flops. A transfer on ``pk_*`` or
 ``det_*`` takes place in every cycle in which valid and ready are both high, and a
 valid, once raised, must stay high with the same data until the transfer.
+``cap_start`` and ``cap_dir`` are read only with ``cap_valid``.
 
 Capture beats
 -------------
@@ -57,7 +58,8 @@ disturbing the frame numbering, and an extra beat is ignored.
 Peak stream packets
 -------------------
 
-``pk_data[31:29]`` is the type. Unlisted bits are ignored.
+``pk_data[31:29]`` is the type. Unlisted bits are ignored. A frame's records
+must not be presented before the cycle after its up chirp's ``cap_start``.
 
 =====  ============  ==========================================================
 Type   Name          Fields
@@ -87,7 +89,7 @@ Bits         Field
 [63]         last record of its peak
 [62:61]      kind: 0 detection, 1 empty (no return pair), 2 lost (frame not held)
 [60:57]      tag of the peak's frame
-[56]         return index (0 or 1)
+[56]         the record's place within its peak (0 or 1)
 [55:36]      range, unsigned, ``satu(rne((fu + fd) RS, 16), 20)``
 [35:16]      velocity, signed, ``fd - fu`` in 1/2048 bin
 [15:0]       detection: amplitude, [15:10] exponent, [9:0] mantissa;
@@ -99,9 +101,7 @@ Bits         Field
 Empty and lost records carry zeros in [56:16], and empty records zeros in
 [15:4]. An empty record is written when either chirp found no return, so at
 least one of its two orders is 0: the pairs (0,0), (0,1), (0,2), (1,0) and
-(2,0) can occur. The orders in an empty record come with release 1.2, the
-empty-record ECO on release 1.1's layout. Release 1.1 writes zeros in [3:0]
-of an empty record.
+(2,0) can occur.
 Every peak yields one or two records and its last one has bit 63 set, so the fabric
 can count peaks. Records leave in the order in which their peaks were accepted.
 
@@ -125,17 +125,21 @@ Where requests meet
    * - Two records of one peak
      - Always adjacent in the FIFO and published together.
    * - FIFO full (17 records: 16 in the array and one in the output register)
-     - Pairing waits. Peaks queue behind it up to the peak and order queues, and then ``pk_ready`` falls.
+     - Pairing waits. Peaks queue behind it up to the peak queue's 4 entries and the record-order queue's 32, and then ``pk_ready`` falls.
    * - FIFO empty
      - ``det_valid`` is low and ``det_data`` holds its last value.
    * - ``rst_n`` in mid-traffic
      - The pipeline, buffers, queues and configuration are cleared. Records already published stay, and a peak half written is withdrawn whole. ``pk_ready`` is low while in reset, and the block is unsynchronized afterwards.
    * - ``fabric_rst_n`` in mid-traffic
-     - The FIFO is emptied and ``det_valid`` is low while in reset. A peak partly written is dropped, and a peak not yet started waits and is written whole afterwards.
+     - The FIFO is emptied and ``det_valid`` is low while in reset. ``det_data`` may change while ``det_valid`` is low. A peak partly written is dropped, and a peak not yet started waits and is written whole afterwards.
    * - Both resets together
      - Both outcomes. The compute side leaves reset unsynchronized with an empty FIFO.
    * - FRAME packet near an up chirp start
-     - Not allowed within 16 cycles either side. Outside that window the number applies to the first up chirp starting 4 or more cycles after acceptance.
+     - Not allowed within 16 cycles either side. Outside that window the number applies to the first up chirp starting 4 or more cycles after acceptance. The window counts from the packet's acceptance, so the range FFT must raise ``pk_valid`` with a FRAME packet only in a cycle in which ``pk_ready`` is high.
+   * - FRAME packet while frames are held
+     - With the packet's number M, every buffer that is not FREE and whose frame is not one of M-8 to M-1 becomes an orphan, and an up chirp start that meets the packet takes the old number and is judged the same way. No record binds or waits for an orphan. The block frees an orphan once it is FULL, after any peak already bound to it. Records of frames numbered before the packet may come back lost.
+   * - Frame whose closing record never comes
+     - The block frees its buffer once a frame numbered 8 or more later has been closed, after any peak already bound to it.
 
 Resets
 ------
@@ -154,5 +158,5 @@ Resets
      - 4 ``fabric_clk`` cycles
      - ``det_valid`` low from the third ``fabric_clk`` edge after the fall until the FIFO has a record again
 
-In ``shift`` (``test_mode`` = 1) the reset synchronizers are bypassed, every clock
-gate is on and the SRAMs are disabled.
+In ``shift`` (``test_mode`` = 1) each ``reset_sync`` is bypassed and the
+``sync_2ff`` behind it stays. Every clock gate is on and the SRAMs are disabled.

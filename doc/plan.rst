@@ -94,8 +94,8 @@ down chirp. Capture numbers every frame with a 32-bit frame number when its up
 chirp starts, dropped frames included; the low four bits are the frame's tag. When
 the up chirp starts, capture claims the lowest-numbered FREE buffer and marks it
 FILLING. When no buffer is FREE the frame is dropped whole and the dropped-frame
-count rises by one (it saturates at 65,535). The buffer becomes FULL after the 512th
-beat of the down chirp.
+count rises by one (it saturates at 65,535). An aborted frame is not counted. The
+buffer becomes FULL after the 512th beat of the down chirp.
 
 Capture states and what each event does:
 
@@ -123,7 +123,9 @@ frame and counts nothing. A FRAME configuration packet sets the next frame numbe
 and synchronizes capture. Its number applies to the first up chirp that starts four
 or more cycles after the packet is accepted. The range FFT must not send the
 packet within 16 cycles of an up chirp's start, either side, so that the outcome
-never depends on the race.
+never depends on the race. The window counts from the packet's acceptance, and
+``pk_ready`` can be low for thousands of cycles, so the range FFT must raise
+``pk_valid`` with a FRAME packet only in a cycle in which ``pk_ready`` is high.
 
 Peak input and configuration
 ----------------------------
@@ -142,28 +144,69 @@ the expected one. A closing record (a peak with the last flag, or a frame-end)
 whose frame is F or later sets F to its frame number plus one.
 
 A record's frame is held when a buffer in state FILLING, FULL or IN_USE carries
-exactly that 32-bit frame number. The 4-bit tag alone never binds, so a record that
-waits at the port while the tag wraps is not bound to a later frame.
+exactly that 32-bit frame number, is not an orphan (below) and has not already been
+bound to its frame's closing record. The 4-bit tag alone never binds, so a record
+that waits at the port while the tag wraps is not bound to a later frame.
 
 * A record whose frame is FILLING waits: ``pk_ready`` is low until the buffer is
   FULL.
 * A peak whose frame is held is bound to that buffer (which becomes IN_USE) and
   joins the peak queue with a snapshot of the configuration.
 * A peak whose frame is not held, or any peak while peak_in is unsynchronized,
-  yields one record marked lost.
+  yields one record marked lost. So once a frame's closing record has been bound,
+  a later record of that frame comes back lost.
 * A frame-end whose frame is held joins the peak queue, where it releases its
   buffer when the mixer reaches it. Otherwise it is consumed without effect.
 
-The peak queue holds four entries. The record-order queue holds eight entries, one
-for every peak accepted and not yet written out, each saying whether the peak is
-lost. ``pk_ready`` is low while either queue is full, while the next record's frame
-is FILLING, and while the compute side is in reset. A configuration packet takes
-effect for the peaks accepted after it. Peaks already accepted keep their snapshot.
+A record is decided in the cycle after its acceptance, against the buffer states of
+that cycle, and a buffer claimed for an up chirp shows FILLING two cycles after the
+chirp's ``cap_start``. A frame's records must not be presented before the cycle
+after its up chirp's ``cap_start``, because an earlier one comes back lost and a
+closing one moves F past the frame. A range FFT cannot send them that early, since
+a peak carries the down chirp's bin.
 
-A buffer is released only by its own frame's closing record: the mixer frees it
-after reading both chirps of a peak with the last flag, or when it reaches a
-frame-end in the queue. A buffer released in cycle n can be claimed by an up chirp
-that starts in cycle n+1 or later.
+The peak queue holds four entries. The record-order queue holds 32 entries for the
+peaks accepted and not yet written out. A bound peak takes one entry. A lost peak
+joins the tail entry when that entry is a lost one with the same tag and holds
+fewer than 256 records, and takes a new entry otherwise, so the flagged peaks of
+one dropped frame take one entry. Records still leave in the order in which their
+peaks were accepted.
+
+The depth follows from the sustained stream. At six lanes a detection takes
+27,456 cycles, so about 27 frames of 1,024 cycles arrive while the solver works on
+one peak, and they are dropped while both buffers are held. About 29 of the 32
+entries hold that bound peak, one lost entry for each dropped frame and the next
+bound peak. The next bound peak therefore reaches the mixer while the solver works
+on the one before, and the sustained rate holds whatever number of lost peaks lies
+between them.
+
+``pk_ready`` is low while the peak queue is full or all 32 order entries are taken,
+while the next record's frame is FILLING, while the compute side is in reset, in the
+cycle after each accepted packet, and for a cycle or two while the block queues the
+close of a buffer that no record can close. It is high otherwise. A configuration
+packet takes effect for the peaks accepted after it. Peaks already accepted keep
+their snapshot.
+
+A buffer is released by its own frame's closing record: the mixer frees it after
+reading both chirps of a peak with the last flag, or when it takes a frame-end entry
+from the queue. A release in cycle n frees the buffer for an up chirp whose
+``cap_start`` is at the pins in cycle n or later. The mixer takes an entry in a
+cycle in which it is idle and the peak queue is not empty (``job_valid`` and
+``job_ready`` both high), which on an idle block is two cycles after the peak's
+acceptance at ``pk_*``. On an idle block the closing peak's buffer is then free for
+an up chirp whose ``cap_start`` is at the pins 2,965 cycles or more after the mixer
+takes the peak (2,967 after its acceptance), and an up chirp one cycle earlier
+finds it busy.
+
+A record names frames from 8 below F to 7 above, so no record can close a held
+buffer whose frame lies more than 8 below F. Nor can one close an orphan. A FRAME
+packet with number M makes every buffer that is not FREE and whose frame is not one
+of M-8 to M-1 an orphan, and an up chirp start that meets the packet takes the old
+number and is judged the same way. No record binds or waits for an orphan. The
+block frees such a buffer itself once it is FULL or IN_USE. peak_in then queues a
+frame-end entry for it, and the mixer frees it after any peak already bound to it.
+So after a FRAME packet the block works under the new numbering, and records of
+frames numbered before it may come back lost.
 
 Mixer and decimator
 -------------------
@@ -377,6 +420,12 @@ The fine frequency, in 1/2048 of a range bin, is ``f = 32 (64 b + o) + rne(z, 4)
 (23-bit signed), where b is the chirp's coarse bin and o the NCO offset. With two
 returns the lower f comes first.
 
+Measured with the reference model on chirps without added noise (400 chirps a
+case, equal amplitudes, random phases), the worst error is 0.8/2048 bin for one
+return, and for two returns 2.1/2048 bin at 2 bins apart, 3.5/2048 at 1 bin,
+32/2048 at 0.6 bin and 553/2048 at 0.25 bin, more than the separation itself. No
+better accuracy is promised.
+
 Pairing
 -------
 
@@ -386,12 +435,14 @@ returns, n = min(du, dd) pairs are formed.
 * n = 0: one record marked empty.
 * n = 1: the pair (i, j) with the smallest ``|fd_j - fu_i|``, the lowest i and then the
   lowest j on a tie.
-* n = 2: the lower frequencies together and the higher together.
+* n = 2: the lower frequencies together and the higher together, the lower pair's
+  record first.
 
 Each detection record gives ``range = satu(rne((fu + fd) RS, 16), 20)``, where RS is
 the configured range scale, ``velocity = sat(fd - fu, 20)`` in 1/2048 of a bin, and
-the amplitude of the r-th strongest up-chirp eigenvalue (r being the record's index)
-as a 6-bit exponent and a 10-bit mantissa: with ``P = max(l, 0)``,
+the amplitude of the up chirp's eigenvalue l, which is l1 for r = 0 and l2 for r = 1
+(r being the record's place within its peak, 0 or 1), as a 6-bit exponent and a
+10-bit mantissa: with ``P = max(l, 0)``,
 ``s = max(0, bitlen(P) - 10)`` and ``m = rne(P, s)``, where m = 1024 becomes 512 with
 s + 1; the exponent field is ``satu(s + e + 32, 6)``. The amplitude is the
 eigenvalue of the signal subspace, not a per-return power.
@@ -444,13 +495,14 @@ Test mode and scan
 ------------------
 
 In ``shift`` both clocks run at 10 ns with ``test_mode`` and ``scan_en`` high.
-``test_mode`` forces every clock gate on, holds the SRAMs disabled and bypasses the
-reset synchronizers, which are left out of the chains. Scan flops are ``SDFH``
-(no asynchronous reset, QN only, so a chain inverts). There are 16 chains: chains 0
-to 14 hold the ``clk`` flops and are balanced within 10%, and chain 15 holds only
-the ``fabric_clk`` flops, so no chain crosses between the trees. The chains are
-stitched by location after placement, and none ends on a synchronizer's first stage.
-The scan ports stand in the RTL, with ``scan_out`` tied low until stitching.
+``test_mode`` forces every clock gate on and holds the SRAMs disabled. It bypasses
+each ``reset_sync``, which is left out of the chains, and the ``sync_2ff`` behind it
+stays. Scan flops are ``SDFH`` (no asynchronous reset, QN only, so a chain
+inverts). There are 16 chains: chains 0 to 14 hold the ``clk`` flops and are
+balanced within 10%, and chain 15 holds only the ``fabric_clk`` flops, so no chain
+crosses between the trees. The chains are stitched by location after placement,
+and none ends on a synchronizer's first stage. The scan ports stand in the RTL,
+with ``scan_out`` tied low until stitching.
 
 Clocking
 --------

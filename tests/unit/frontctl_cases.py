@@ -14,7 +14,8 @@ FREE, FILLING, FULL, IN_USE = 0, 1, 2, 3
 IDLE, UP, WAIT_DOWN, DOWN = 0, 1, 2, 3
 BEATS = 512
 JOB_DEPTH = 4
-ORDER_DEPTH = 8
+ORDER_DEPTH = 32
+ORDER_RUN = 256
 MASK32 = 0xFFFFFFFF
 
 # The bench's mixer reads a peak's 1,024 words in the cycles after the pop, gets the
@@ -57,6 +58,11 @@ def config_word(cfg):
             | cfg['thresh2'] << 16 | cfg['range_scale'])
 
 
+def kept(frame, number):
+    # a FRAME packet keeps the frames from 8 to 1 below its number
+    return (number - frame - 1) & MASK32 < 8
+
+
 def job_word(frame_end, last, tag, buffer, up_bin, down_bin, cfg):
     # peak_job_t: frame_end, last, tag, buffer, up_bin, down_bin, cfg
     return (frame_end << 78 | last << 77 | tag << 73 | buffer << 72
@@ -93,6 +99,12 @@ class Timeline:
     def event(self, code, ref, delay, *fields):
         self.events.append({'code': code, 'ref': ref, 'delay': delay, 'fields': list(fields)})
 
+    def last_chirp(self):
+        return (REF_CHIRP_END, len(self.chirps) - 1)
+
+    def last_packet(self):
+        return (REF_ACCEPT, len(self.packets) - 1)
+
 
 class Reference:
     """Cycle-level reference of capture, peak_in and the bench's own stubs."""
@@ -126,6 +138,9 @@ class Reference:
         self.next_frame = None
         self.dropped = 0
         self.buffer_state = [FREE, FREE]
+        self.orphan = [False, False]
+        self.left_behind = [False, False]
+        self.closed = [False, False]
         self.packet_valid = False
         self.packet_word = None
         self.pk_ready = False
@@ -257,7 +272,7 @@ class Reference:
             if job['last']:
                 self.mixer_release = (cycle + busy, job['buffer'])
         if order_pop:
-            self.orders.append(self.order_queue[0])
+            self.orders.append(self.order_queue[0]['records'][0])
 
         if rst:
             self.compute_reset()
@@ -267,8 +282,9 @@ class Reference:
 
         state = list(self.buffer_state)
         frames = list(self.buffer_frame)
+        orphans = list(self.orphan)
         self.capture_step(cycle, release)
-        self.peak_step(cycle, state, frames, accepted, presented, job_pop, order_pop)
+        self.peak_step(cycle, state, frames, orphans, accepted, presented, job_pop, order_pop)
         self.beat = pins
 
     def write(self, direction, beat):
@@ -289,7 +305,7 @@ class Reference:
             seeds.append(found.pop())
         return seeds
 
-    def start_frame(self, cycle):
+    def start_frame(self, cycle, frame_set):
         number = self.next_frame
         self.next_frame = (number + 1) & MASK32
         free = [b for b in (0, 1) if self.buffer_state[b] == FREE]
@@ -301,6 +317,7 @@ class Reference:
         self.current = free[0]
         self.buffer_state[self.current] = FILLING
         self.buffer_frame[self.current] = number
+        self.orphan[self.current] = frame_set is not None and not kept(number, frame_set)
         self.state = UP
         self.count = 0
         self.write(0, 0)
@@ -308,7 +325,9 @@ class Reference:
 
     def capture_step(self, cycle, release):
         old_state = list(self.buffer_state)
+        old_frame = list(self.buffer_frame)
         touched = [False, False]
+        claimed = None
         beat = self.beat
 
         # capture's own transitions, on the beat in the input register
@@ -320,8 +339,10 @@ class Reference:
                     touched[before] = True
                     self.state = IDLE
                 if self.synced_capture:
-                    self.start_frame(cycle)
-                    touched[self.current] = touched[self.current] or self.state == UP
+                    self.start_frame(cycle, self.frame_set)
+                    if self.state == UP:
+                        touched[self.current] = True
+                        claimed = self.current
             elif beat['start']:
                 if self.state == WAIT_DOWN:
                     self.state = DOWN
@@ -351,16 +372,44 @@ class Reference:
             elif self.bind == b and old_state[b] == FULL:
                 self.buffer_state[b] = IN_USE
 
+        # a FRAME packet orphans the other frames held or being captured outside its window
         if self.frame_set is not None:
+            for b in (0, 1):
+                if b != claimed and old_state[b] != FREE and not kept(old_frame[b], self.frame_set):
+                    self.orphan[b] = True
             self.next_frame = self.frame_set
             self.synced_capture = True
 
-    def peak_step(self, cycle, state, frames, accepted, presented, job_pop, order_pop):
+    def behind(self, frame):
+        # more than 8 below the expected frame, as 32-bit serial numbers
+        if self.expected is None or frame is None:
+            return False
+        distance = (self.expected - frame) & MASK32
+        return 8 < distance < 1 << 31
+
+    def peak_step(self, cycle, state, frames, orphans, accepted, presented, job_pop, order_pop):
         self.frame_set = None
         self.bind = None
         waiting = False
         job_push = None
         order_push = None
+
+        # held buffers that no record can close any more
+        # The distance to the expected frame is registered, so a buffer that a record
+        # leaves behind is stranded from the second cycle after the record is decided.
+        for b in (0, 1):
+            if state[b] == FREE:
+                self.closed[b] = False
+        stranded = [b for b in (0, 1) if state[b] in (FULL, IN_USE) and not self.closed[b]
+                    and (orphans[b] or self.left_behind[b])]
+        self.left_behind = [self.behind(frames[b]) for b in (0, 1)]
+        close = None
+        if stranded and not self.packet_valid and not self.pk_ready and len(self.job_queue) < JOB_DEPTH:
+            close = stranded[0]
+            job_push = {'frame_end': 1, 'last': 1, 'tag': 0, 'buffer': close, 'up_bin': 0, 'down_bin': 0,
+                        'cfg': dict(self.cfg), 'frame': frames[close], 'close': 1}
+            self.closed[close] = True
+
         if self.packet_valid:
             word = self.packet_word
             kind = word >> 29
@@ -369,8 +418,10 @@ class Reference:
             if kind in (0, 1) and self.synced:
                 d = (tag - self.expected) & 15
                 frame = (self.expected + d - (16 if d >= 8 else 0)) & MASK32
-                filling = any(state[b] == FILLING and frames[b] == frame for b in (0, 1))
-                held = [b for b in (0, 1) if state[b] in (FULL, IN_USE) and frames[b] == frame]
+                filling = any(state[b] == FILLING and frames[b] == frame and not orphans[b]
+                              for b in (0, 1))
+                held = [b for b in (0, 1) if state[b] in (FULL, IN_USE) and frames[b] == frame
+                        and not orphans[b] and not self.closed[b]]
                 if filling:
                     waiting = True
                 else:
@@ -381,6 +432,8 @@ class Reference:
                                     'cfg': dict(self.cfg), 'frame': frame}
                         if kind == 0:
                             self.bind = held[0]
+                        if kind == 1 or last:
+                            self.closed[held[0]] = True
                     if kind == 0:
                         order_push = {'lost': int(not held), 'tag': tag, 'frame': frame}
                     if (kind == 1 or last) and d < 8:
@@ -401,18 +454,33 @@ class Reference:
 
         if job_pop:
             self.job_queue.pop(0)
-        if order_pop:
-            self.order_queue.pop(0)
         if job_push:
             self.job_queue.append(job_push)
-        if order_push:
-            self.order_queue.append(order_push)
 
+        # record-order queue: pairing takes one record at a time, and a lost peak joins
+        # a lost entry of its tag at the tail, unless that entry left in this cycle
+        if order_pop:
+            head = self.order_queue[0]
+            head['records'].pop(0)
+            if not head['records']:
+                self.order_queue.pop(0)
+        if order_push:
+            tail = self.order_queue[-1] if self.order_queue else None
+            if (order_push['lost'] and tail is not None and tail['lost']
+                    and tail['tag'] == order_push['tag'] and len(tail['records']) < ORDER_RUN):
+                tail['records'].append(order_push)
+            else:
+                self.order_queue.append({'lost': order_push['lost'], 'tag': order_push['tag'],
+                                         'records': [order_push]})
+
+        # A cycle with a stranded buffer and no close keeps pk_ready low in the next one.
+        # A close lets it rise even while the other buffer still waits for its own.
         self.packet_valid = accepted or waiting
         if accepted:
             self.packet_word = presented
         self.pk_ready = (not self.packet_valid and len(self.job_queue) < JOB_DEPTH
-                         and len(self.order_queue) < ORDER_DEPTH)
+                         and len(self.order_queue) < ORDER_DEPTH
+                         and not (stranded and close is None))
 
 
 def build():
@@ -519,7 +587,10 @@ def build():
     t.chirp(1, BEATS, gap=1, delay=0)
     t.packet(model.peak_packet(116, 1, 73, 74), last_chirp(), 10)
 
-    # a record waits at the port while frame numbers move on by sixteen
+    # The nine lost peaks of frame 119 share one order entry, so none of them waits at
+    # the port while the frame numbers move on by sixteen. The frame-ends of 120 to 134
+    # follow at once, the peak of 135 comes before its frame and is lost, and a frame-end
+    # of 135 frees its buffer after capture.
     t.frame(delay=3000)
     t.frame(delay=10)
     start = len(t.chirps) - 1
@@ -539,6 +610,7 @@ def build():
         t.packet(frame_end_packet(n), (REF_ACCEPT, wrapped), 2 if n == 120 else 0)
     t.packet(model.peak_packet(135, 1, 100, 101), last_packet(), 1)
     t.event(OP_CHECK_DROPPED, last_chirp(), 3, 18)
+    t.packet(frame_end_packet(135), last_chirp(), 10)
 
     # compute reset with a frame half captured and peaks queued
     t.frame(delay=3000)
@@ -577,8 +649,8 @@ def build():
     t.packet(model.peak_packet(0xF, 0, 126, 127), last_packet(), 0)
     t.packet(model.peak_packet(0xF, 1, 128, 129), last_packet(), 0)
 
-    # a stray peak of 0x2F, decided in the cycle of the release, binds a buffer that is
-    # freed by then, and capture ignores the bind, so 0x30 still finds buffer 0 free
+    # a stray peak of 0x2F, decided in the cycle of the release, is lost because the
+    # closing peak before it closed the buffer, and 0x30 finds buffer 0 free
     t.packet(model.peak_packet(0xF, 0, 132, 133), (REF_POP, 23), PEAK_BUSY - 1)
     t.frame(delay=3000)
     t.packet(model.peak_packet(0x0, 1, 130, 131), last_chirp(), 10)
@@ -599,8 +671,214 @@ def build():
     t.event(OP_CHECK_DROPPED, last_chirp(), 2, 0xFFFF)
     t.event(OP_CHECK_BUFFER, last_chirp(), 2, 0, FULL, 0x31)
     t.event(OP_CHECK_BUFFER, last_chirp(), 2, 1, IN_USE, 0x32)
-    t.event(OP_END, last_chirp(), 4000)
+
+    frame_far_ahead(t)
+    frame_keeps_window(t)
+    left_behind(t)
+    in_use_left_behind(t)
+    frame_backwards(t)
+    frame_meets_capture(t)
+    closed_by_frame_end(t)
+    same_tag_run(t)
+    run_limit(t)
+    alternating_fill(t)
+    t.event(OP_END, t.last_packet(), 3000)
     return t
+
+
+def frame_far_ahead(t):
+    # A FRAME packet far ahead orphans both held frames, 0x31 and 0x32. The block queues
+    # a frame-end for each, buffer 0 first, and frames 0x500 and 0x501 take the buffers.
+    far = t.packet(model.frame_packet(0x500), t.last_chirp(), 100)
+    t.event(OP_CHECK_BUFFER, (REF_ACCEPT, far), 3, 0, FULL, 0x31)
+    t.frame(ref=(REF_ACCEPT, far), delay=40)
+    t.event(OP_CHECK_BUFFER, t.last_chirp(), 3, 0, FULL, 0x500)
+    t.frame(delay=10)
+    t.event(OP_CHECK_BUFFER, t.last_chirp(), 3, 1, FULL, 0x501)
+
+    # A FRAME packet that repeats 0x500 orphans both held frames without leaving them
+    # behind. They are marked 3 cycles after the packet is taken. pk_ready is low in the
+    # next cycle, in which the close of buffer 0 is queued, and high in the cycle after,
+    # although buffer 1 still waits. It is low again for the close of buffer 1, 6 cycles
+    # after the packet is taken, and then stays high.
+    again = t.packet(model.frame_packet(0x500), t.last_chirp(), 20)
+    t.event(OP_CHECK_READY, (REF_ACCEPT, again), 4, 0)
+    t.event(OP_CHECK_READY, (REF_ACCEPT, again), 5, 1)
+    t.event(OP_CHECK_READY, (REF_ACCEPT, again), 6, 0)
+    t.event(OP_CHECK_READY, (REF_ACCEPT, again), 7, 1)
+    t.event(OP_CHECK_BUFFER, (REF_ACCEPT, again), 30, 0, FREE, 0)
+    t.event(OP_CHECK_BUFFER, (REF_ACCEPT, again), 30, 1, FREE, 0)
+    t.frame(ref=(REF_ACCEPT, again), delay=40)
+    t.frame(delay=10)
+
+
+def frame_keeps_window(t):
+    # A FRAME packet keeps the frames from 8 to 1 below its number. With 0x500 and 0x501
+    # held, 0x509 orphans 0x500 and keeps 0x501, which a peak still binds at 8 below the
+    # expected frame. With 0x509 and 0x50A held, 0x50A keeps 0x509 and orphans 0x50A,
+    # so a peak of 0x50A right behind the packet is lost.
+    t.packet(model.frame_packet(0x509), t.last_chirp(), 20)
+    kept_peak = t.packet(model.peak_packet(0x501, 1, 150, 151), t.last_packet(), 20)
+    t.event(OP_CHECK_BUFFER, (REF_ACCEPT, kept_peak), 10, 0, FREE, 0)
+    t.event(OP_CHECK_BUFFER, (REF_ACCEPT, kept_peak), 10, 1, IN_USE, 0x501)
+    t.frame(ref=(REF_ACCEPT, kept_peak), delay=1200)
+    t.frame(delay=10)
+    t.packet(model.frame_packet(0x50A), t.last_chirp(), 20)
+    t.packet(model.peak_packet(0x50A, 0, 152, 153), t.last_packet(), 0)
+    t.packet(model.peak_packet(0x509, 1, 154, 155), t.last_packet(), 1)
+    t.event(OP_CHECK_BUFFER, t.last_packet(), 10, 0, IN_USE, 0x509)
+    t.event(OP_CHECK_BUFFER, t.last_packet(), 10, 1, FREE, 0)
+
+
+def left_behind(t):
+    # A held frame more than 8 below the expected one is freed by a frame-end of the
+    # block's own. Frame-ends of 0xA07 and 0xA08 move the expected frame to 0xA08 and
+    # then 0xA09 with 0xA00 held, and the second one frees it for frame 0xA01.
+    sync = t.packet(model.frame_packet(0xA00), t.last_packet(), 1200)
+    t.frame(ref=(REF_ACCEPT, sync), delay=40)
+    edge = t.packet(frame_end_packet(0xA07), t.last_chirp(), 10)
+    t.event(OP_CHECK_BUFFER, (REF_ACCEPT, edge), 20, 0, FULL, 0xA00)
+    beyond = t.packet(frame_end_packet(0xA08), t.last_packet(), 30)
+    t.event(OP_CHECK_BUFFER, (REF_ACCEPT, beyond), 20, 0, FREE, 0)
+    up, down = t.frame(ref=(REF_ACCEPT, beyond), delay=40)
+    t.event(OP_CHECK_BUFFER, (REF_CHIRP_START, up), 3, 0, FILLING, 0xA01)
+
+    # The frame-end of 0xA10 leaves the held 0xA01 behind. The buffer is stranded from
+    # the second cycle after the record is decided, 3 cycles after it is taken, and
+    # pk_ready is still high then, so a packet taken in that cycle would be decided
+    # before the close. pk_ready is low in the next cycle, in which the close is queued.
+    jump = t.packet(frame_end_packet(0xA10), t.last_chirp(), 20)
+    t.event(OP_CHECK_READY, (REF_ACCEPT, jump), 3, 1)
+    t.event(OP_CHECK_READY, (REF_ACCEPT, jump), 4, 0)
+    t.event(OP_CHECK_READY, (REF_ACCEPT, jump), 5, 1)
+    t.event(OP_CHECK_BUFFER, (REF_ACCEPT, jump), 20, 0, FREE, 0)
+
+
+def in_use_left_behind(t):
+    # A frame left behind while the mixer reads a peak of it is released only after
+    # that read. A peak binds 0xB00 at 8 below the expected frame, and the frame-end of
+    # 0xB08 leaves it behind in mid-read.
+    sync = t.packet(model.frame_packet(0xB00), t.last_packet(), 100)
+    t.frame(ref=(REF_ACCEPT, sync), delay=40)
+    t.packet(frame_end_packet(0xB07), t.last_chirp(), 10)
+    peak = t.packet(model.peak_packet(0xB00, 0, 160, 161), t.last_packet(), 1)
+    t.packet(frame_end_packet(0xB08), (REF_ACCEPT, peak), 100)
+    t.event(OP_CHECK_BUFFER, (REF_ACCEPT, peak), 1028, 0, IN_USE, 0xB00)
+    t.event(OP_CHECK_BUFFER, (REF_ACCEPT, peak), 1040, 0, FREE, 0)
+
+
+def frame_backwards(t):
+    # A FRAME packet backwards, to 0xBFF, whose pulse meets the up start of the next
+    # frame. That frame takes the old number 0xC01, and it and the held 0xC00 become
+    # orphans. A peak of 0xC01 during its capture is lost at once instead of waiting,
+    # each orphan is freed by a frame-end of the block's own, and the next frames are
+    # numbered 0xBFF and 0xC00.
+    sync = t.packet(model.frame_packet(0xC00), t.last_packet(), 1200)
+    t.frame(ref=(REF_ACCEPT, sync), delay=40)
+    back = t.packet(model.frame_packet(0xBFF), t.last_chirp(), 20)
+    up = t.chirp(0, BEATS, ref=(REF_ACCEPT, back), delay=1)
+    t.chirp(1, BEATS, delay=4)
+    t.event(OP_CHECK_BUFFER, (REF_CHIRP_START, up), 3, 1, FILLING, 0xC01)
+    early = t.packet(model.peak_packet(0xC01, 0, 170, 171), t.last_packet(), 0)
+    t.event(OP_CHECK_READY, (REF_ACCEPT, early), 3, 1)
+    t.packet(model.peak_packet(0xC00, 0, 172, 173), t.last_packet(), 1)
+    t.event(OP_CHECK_BUFFER, t.last_packet(), 10, 0, FREE, 0)
+    t.event(OP_CHECK_BUFFER, t.last_chirp(), 20, 1, FREE, 0)
+    t.frame(delay=40)
+    t.event(OP_CHECK_BUFFER, t.last_chirp(), 3, 0, FULL, 0xBFF)
+    t.frame(delay=10)
+    t.event(OP_CHECK_BUFFER, t.last_chirp(), 3, 1, FULL, 0xC00)
+    t.packet(model.peak_packet(0xBFF, 1, 174, 175), t.last_chirp(), 10)
+    t.packet(frame_end_packet(0xC00), t.last_packet(), 1)
+
+
+def frame_meets_capture(t):
+    # A FRAME packet of 0x701 whose pulse meets the up start of 0x700 keeps that frame,
+    # and a peak of 0x700 waits for its capture and binds it. A second FRAME packet of
+    # 0x701 in the middle of capturing 0x701 orphans it, so a peak of 0x701 is lost at
+    # once, and the frame is freed by a frame-end of the block's own once it is full.
+    sync = t.packet(model.frame_packet(0x700), t.last_packet(), 1200)
+    meet = t.packet(model.frame_packet(0x701), (REF_ACCEPT, sync), 40)
+    up = t.chirp(0, BEATS, ref=(REF_ACCEPT, meet), delay=1)
+    t.chirp(1, BEATS, delay=4)
+    t.event(OP_CHECK_BUFFER, (REF_CHIRP_START, up), 3, 0, FILLING, 0x700)
+    t.packet(model.peak_packet(0x700, 1, 176, 177), t.last_packet(), 0)
+    up, down = t.frame(delay=20)
+    t.packet(model.frame_packet(0x701), (REF_CHIRP_START, up), 300)
+    early = t.packet(model.peak_packet(0x701, 0, 178, 179), t.last_packet(), 0)
+    t.event(OP_CHECK_READY, (REF_ACCEPT, early), 3, 1)
+    t.event(OP_CHECK_BUFFER, (REF_CHIRP_END, down), 40, 1, FREE, 0)
+
+
+def closed_by_frame_end(t):
+    # A peak behind its frame's frame-end is lost, since the frame-end closed the buffer,
+    # although the job hold keeps the mixer from releasing it yet
+    sync = t.packet(model.frame_packet(0xF00), t.last_packet(), 1200)
+    t.frame(ref=(REF_ACCEPT, sync), delay=40)
+    t.event(OP_JOB_HOLD, t.last_chirp(), 0, 200)
+    t.packet(frame_end_packet(0xF00), t.last_chirp(), 10)
+    t.packet(model.peak_packet(0xF00, 0, 180, 181), t.last_packet(), 1)
+    t.event(OP_CHECK_BUFFER, t.last_packet(), 10, 0, FULL, 0xF00)
+    t.event(OP_CHECK_BUFFER, t.last_packet(), 250, 0, FREE, 0)
+
+
+def same_tag_run(t):
+    # Forty lost peaks of one tag share one order entry while pairing is held, so
+    # pk_ready stays high. A peak of that tag decided in the cycle in which pairing takes
+    # the entry's last record starts a new entry. Back to back, peak n is taken 2 + 2n
+    # cycles after the FRAME packet.
+    sync = t.packet(model.frame_packet(0xD00), t.last_packet(), 300)
+    t.event(OP_ORDER_HOLD, (REF_ACCEPT, sync), 0, 2000)
+    for n in range(40):
+        t.packet(model.peak_packet(0xD03, 0, n, n), t.last_packet(), 1)
+    run = len(t.packets) - 1
+    t.event(OP_CHECK_READY, (REF_ACCEPT, sync), 2 + 2 * 36, 1)
+    t.event(OP_ORDER_HOLD, (REF_ACCEPT, sync), 2 + 2 * 39 + 2, 0)
+    t.packet(model.peak_packet(0xD03, 0, 50, 50), (REF_ACCEPT, run), 40)
+    t.packet(model.peak_packet(0xD03, 0, 51, 51), t.last_packet(), 1)
+
+
+def run_limit(t):
+    # An entry takes at most 256 records, so 257 lost peaks of one tag take two entries,
+    # and 30 lost peaks of alternating tags behind them fill the 32 entries. pk_ready
+    # rises again only after pairing has taken the first 256 records. Peak n is taken
+    # 2n cycles after the first.
+    first = t.packet(model.peak_packet(0xD05, 0, 0, 0), t.last_packet(), 100)
+    t.event(OP_ORDER_HOLD, (REF_ACCEPT, first), 0, 2000)
+    for n in range(1, 257):
+        t.packet(model.peak_packet(0xD05, 0, n, n), t.last_packet(), 1)
+    for n in range(30):
+        t.packet(model.peak_packet(0xD06 + n % 2, 0, n, n), t.last_packet(), 1)
+    t.event(OP_CHECK_READY, (REF_ACCEPT, first), 2 * 200, 1)
+    t.event(OP_CHECK_READY, (REF_ACCEPT, first), 2 * 286 + 2, 0)
+    t.event(OP_ORDER_HOLD, (REF_ACCEPT, first), 2 * 286 + 20, 0)
+    t.event(OP_CHECK_READY, (REF_ACCEPT, first), 2 * 286 + 20 + 250, 0)
+    t.packet(model.peak_packet(0xD06, 0, 99, 99), t.last_packet(), 1)
+
+
+def alternating_fill(t):
+    # Lost peaks of alternating tags take one entry each, so 32 of them fill the order
+    # queue and pk_ready falls. The next record, a closing peak of 0xE00, waits at the
+    # port while frames 0xE00 to 0xE0F start and are cut short and 0xE10 is captured,
+    # and is then lost rather than binding 0xE10, whose tag it shares. Frame-ends of
+    # 0xE08 and 0xE10 then close 0xE10.
+    sync = t.packet(model.frame_packet(0xE00), t.last_packet(), 600)
+    t.event(OP_ORDER_HOLD, (REF_ACCEPT, sync), 0, 5000)
+    for n in range(32):
+        t.packet(model.peak_packet(0xDFE - n % 2, 0, n, n), t.last_packet(), 1)
+    t.event(OP_CHECK_READY, (REF_ACCEPT, sync), 2 + 2 * 20, 1)
+    t.event(OP_CHECK_READY, (REF_ACCEPT, sync), 2 + 2 * 31 + 2, 0)
+    waiting = t.packet(model.peak_packet(0xE00, 1, 190, 191), t.last_packet(), 1)
+    t.chirp(0, 1, ref=(REF_ACCEPT, sync), delay=100)
+    for n in range(15):
+        t.chirp(0, 1, delay=3)
+    t.frame(delay=20)
+    t.event(OP_CHECK_READY, t.last_chirp(), 3, 0)
+    t.event(OP_CHECK_BUFFER, t.last_chirp(), 3, 0, FULL, 0xE10)
+    t.event(OP_ORDER_HOLD, t.last_chirp(), 5, 0)
+    t.packet(frame_end_packet(0xE08), (REF_ACCEPT, waiting), 100)
+    t.packet(frame_end_packet(0xE10), t.last_packet(), 1)
+    t.event(OP_CHECK_BUFFER, t.last_packet(), 20, 0, FREE, 0)
 
 
 def check_cases(ref):
@@ -633,10 +911,10 @@ def check_cases(ref):
     assert [108, 109, 112] == [f for f in lost_frames if f is not None and 108 <= f <= 114]
     assert jobs[11:15] == [(0, 15, 0, 111), (0, 1, 0, 113), (0, 3, 0, 115), (0, 4, 0, 116)]
 
-    # tag wrap: the waiting peak of frame 119 is lost, not bound to frame 135
-    assert [o['lost'] for o in ref.orders if o['frame'] == 119] == [1] * 9
+    # tag wrap: the peaks of 119 and the early peak of 135 are lost, a frame-end frees 135
+    assert [o['lost'] for o in ref.orders if o['frame'] in (119, 135)] == [1] * 10
     assert dropped[2:18] == list(range(119, 135)), dropped[:18]
-    assert jobs[15:18] == [(1, 5, 0, 117), (1, 6, 1, 118), (0, 7, 0, 135)], jobs[15:18]
+    assert jobs[15:18] == [(1, 5, 0, 117), (1, 6, 1, 118), (1, 7, 0, 135)], jobs[15:18]
 
     # compute reset: queued peaks of 136 vanish, the block comes back unsynchronized
     assert 136 not in [j['frame'] for j in ref.jobs]
@@ -647,17 +925,51 @@ def check_cases(ref):
     assert ref.jobs[19]['cfg'] == model.default_config()
     assert ref.jobs[20]['cfg']['nco_offset'] == 0x7FF and ref.jobs[20]['cfg']['range_scale'] == 0xFFFF
 
-    # a repeated FRAME packet: the peaks of 0x2F bind, the stray one after the
-    # release finds a free buffer, and 0x30 still takes buffer 0
-    assert [(j['frame'], j['buffer'], j['skip']) for j in ref.jobs][22:26] == [
-        (0x2F, 0, 0), (0x2F, 0, 0), (0x2F, 0, 1), (0x30, 0, 0)], ref.jobs[-5:]
+    # a repeated FRAME packet: the peaks of 0x2F bind, the stray one after the closing
+    # peak is lost, and 0x30 still takes buffer 0
+    assert [(j['frame'], j['buffer'], j['skip']) for j in ref.jobs][22:25] == [
+        (0x2F, 0, 0), (0x2F, 0, 0), (0x30, 0, 0)], ref.jobs[22:25]
+    assert [o['lost'] for o in ref.orders if o['frame'] == 0x2F] == [0, 0, 1]
 
     # the older closing record is lost and the peak of 0x32 is bound
-    assert orders[-2:] == [(1, 9), (0, 2)] and ref.jobs[-1]['frame'] == 0x32, orders[-2:]
-    assert len(ref.jobs) == 27 and len(ref.orders) == 43, (len(ref.jobs), len(ref.orders))
+    assert orders[41:43] == [(1, 9), (0, 2)] and ref.jobs[25]['frame'] == 0x32, orders[41:43]
 
     # saturation: every frame after 0x31 and 0x32 is dropped
     assert len(dropped) == 18 + 0xFFFF + 5 and dropped[18] == 0x33, (len(dropped), dropped[18])
+
+    # orphans and frames left behind get the block's own frame-ends, marked 'close' here
+    closes = [(j['frame'], j['buffer']) for j in ref.jobs if j.get('close')]
+    assert closes == [(0x31, 0), (0x32, 1), (0x500, 0), (0x501, 1), (0x500, 0), (0x50A, 1),
+                      (0xA00, 0), (0xA01, 0), (0xB00, 0), (0xC00, 0), (0xC01, 1), (0x701, 1)], closes
+    records = [(j['frame'], j['buffer'], j['frame_end']) for j in ref.jobs[26:] if not j.get('close')]
+    assert records == [(0x501, 1, 0), (0x509, 0, 0), (0xB00, 0, 0), (0xBFF, 0, 0), (0xC00, 1, 1),
+                       (0x700, 0, 0), (0xF00, 0, 1), (0xE10, 0, 1)], records
+    lost = lambda frame: [o['lost'] for o in ref.orders if o['frame'] == frame]
+
+    # a FRAME packet keeps 0x501 and 0x509 and orphans 0x50A
+    assert lost(0x501) == [0] and lost(0x509) == [0] and lost(0x50A) == [1]
+
+    # the peak bound to 0xB00 is read before the buffer's own frame-end is taken
+    peak, close = [j for j in ref.jobs if j['frame'] == 0xB00]
+    assert close['pop'] >= peak['pop'] + PEAK_BUSY, (peak['pop'], close['pop'])
+
+    # after the backward FRAME packet, the peaks of 0xC01 and 0xC00 are lost and 0xBFF binds
+    assert [(o['lost'], o['frame']) for o in ref.orders if o['frame'] in (0xBFF, 0xC00, 0xC01)] == [
+        (1, 0xC01), (1, 0xC00), (0, 0xBFF)]
+
+    # 0x700 is kept and bound, and the peak of the orphaned 0x701 is lost
+    assert lost(0x700) == [0] and lost(0x701) == [1]
+
+    # the peak behind the frame-end of 0xF00 is lost
+    assert lost(0xF00) == [1]
+
+    # lost runs: 42 records of 0xD03, 257 of 0xD05 and the alternating peaks
+    assert lost(0xD03) == [1] * 42 and lost(0xD05) == [1] * 257
+    assert lost(0xD06) == [1] * 16 and lost(0xD07) == [1] * 15
+
+    # the peak of 0xE00 that waited behind 32 entries is lost, and 0xE10 is closed by its frame-end
+    assert lost(0xDFE) == [1] * 16 and lost(0xDFD) == [1] * 16 and lost(0xE00) == [1]
+    assert len(ref.jobs) == 46 and len(ref.orders) == 43 + 373, (len(ref.jobs), len(ref.orders))
 
 
 def main():
@@ -684,7 +996,8 @@ def main():
     for job in ref.jobs:
         seeds = job['seeds']
         emit(OP_JOB, 0, 0, 0, job_word(job['frame_end'], job['last'], job['tag'], job['buffer'],
-                                       job['up_bin'], job['down_bin'], job['cfg']), *seeds, job['skip'])
+                                       job['up_bin'], job['down_bin'], job['cfg']), *seeds, job['skip'],
+             job.get('close', 0))
     for order in ref.orders:
         emit(OP_ORDER, 0, 0, 0, order['lost'], order['tag'])
 

@@ -48,6 +48,7 @@ module frontctl_tb;
   logic        release_buffer;
   logic [1:0][1:0]  buffer_state;
   logic [1:0][31:0] buffer_frame;
+  logic [1:0]       buffer_orphan;
   logic [15:0] dropped_count;
   logic        wr_en;
   logic [2:0]  wr_index;
@@ -75,6 +76,7 @@ module frontctl_tb;
     .release_buffer (release_buffer),
     .buffer_state   (buffer_state),
     .buffer_frame   (buffer_frame),
+    .buffer_orphan  (buffer_orphan),
     .dropped_count  (dropped_count),
     .wr_en          (wr_en),
     .wr_index       (wr_index),
@@ -83,23 +85,24 @@ module frontctl_tb;
   );
 
   peak_in u_peak_in (
-    .clk          (clk),
-    .rst          (rst),
-    .pk_valid     (pk_valid),
-    .pk_ready     (pk_ready),
-    .pk_data      (pk_data),
-    .buffer_state (buffer_state),
-    .buffer_frame (buffer_frame),
-    .frame_set    (frame_set),
-    .frame_number (frame_number),
-    .bind_valid   (bind_valid),
-    .bind_buffer  (bind_buffer),
-    .job_valid    (job_valid),
-    .job_ready    (job_ready),
-    .job          (job),
-    .order_valid  (order_valid),
-    .order_ready  (order_ready),
-    .order        (order)
+    .clk           (clk),
+    .rst           (rst),
+    .pk_valid      (pk_valid),
+    .pk_ready      (pk_ready),
+    .pk_data       (pk_data),
+    .buffer_state  (buffer_state),
+    .buffer_frame  (buffer_frame),
+    .buffer_orphan (buffer_orphan),
+    .frame_set     (frame_set),
+    .frame_number  (frame_number),
+    .bind_valid    (bind_valid),
+    .bind_buffer   (bind_buffer),
+    .job_valid     (job_valid),
+    .job_ready     (job_ready),
+    .job           (job),
+    .order_valid   (order_valid),
+    .order_ready   (order_ready),
+    .order         (order)
   );
 
   // SRAM bank, wired as in eder_sre
@@ -367,6 +370,7 @@ module frontctl_tb;
   // A job whose buffer was freed before the pop is not read.
   task automatic drive_mixer();
     op_t expected;
+    peak_job_t expected_job;
     logic skip;
     int offset;
     int word;
@@ -426,8 +430,14 @@ module frontctl_tb;
       end else begin
         expected = jobs[job_next];
         job_next++;
-        check(job == peak_job_t'(expected.field[0]),
-              $sformatf("job %h, expected %h", job, expected.field[0][78:0]));
+        expected_job = peak_job_t'(expected.field[0]);
+        // a frame-end of the block's own defines only its kind and buffer
+        if (expected.field[4][0]) begin
+          check(job.frame_end && job.last && job.buffer == expected_job.buffer,
+                $sformatf("job %h, expected the block's frame-end of buffer %0d", job, expected_job.buffer));
+        end else begin
+          check(job == expected_job, $sformatf("job %h, expected %h", job, expected.field[0][78:0]));
+        end
         mixer_buffer = int'(job.buffer);
         mixer_seed[0] = int'(expected.field[1]);
         mixer_seed[1] = int'(expected.field[2]);
