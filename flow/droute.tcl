@@ -114,7 +114,8 @@ report_clock_slack clk slow min
 report_clock_slack fabric_clk slow max
 report_clock_slack fabric_clk fast min
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(DROUTE_REPORTS)/droute_congestion.rpt
+# The reroute allows no congestion, so overflow stops the stage (GRT-0116).
+global_route -end_incremental -congestion_report_file $::env(DROUTE_REPORTS)/droute_congestion.rpt
 estimate_parasitics -global_routing
 puts "droute: after legalization and reroute"
 report_clock_slack clk slow max
@@ -132,9 +133,6 @@ puts "droute: with both test controls free, slew violations [sta::max_slew_viola
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 delay_early_port_registers 0
 check_placement -verbose
-if {[file exists $::env(DROUTE_REPORTS)/droute_congestion.rpt] && [file size $::env(DROUTE_REPORTS)/droute_congestion.rpt] > 0} {
-  error "incremental global route overflow, see $::env(DROUTE_REPORTS)/droute_congestion.rpt"
-}
 
 # filler and decap cells of both Vt flavours, placed before routing so that
 # the router sees their rails

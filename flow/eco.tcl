@@ -614,8 +614,6 @@ foreach net $touched {
   }
 }
 puts "eco: round $round: [llength $touched] nets to route again"
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion_$round.rpt
-if {[file exists $reports/eco_congestion_$round.rpt] && [file size $reports/eco_congestion_$round.rpt] > 0} {
-  error "eco: round $round: incremental global route overflow, see $reports/eco_congestion_$round.rpt"
-}
+# The reroute allows no congestion, so overflow stops the round (GRT-0116).
+global_route -end_incremental -congestion_report_file $reports/eco_congestion_$round.rpt
 write_db $::env(ECO_OUT)

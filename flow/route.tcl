@@ -25,8 +25,12 @@ set_propagated_clock [all_clocks]
 # global route
 set reports $::env(FLOW_DIR)/reports
 source flow/route_layers.tcl
+# Overflow stops the flow: no global route here allows congestion, so the
+# router ends with GRT-0116 on any overflow after layer assignment. Its
+# report file is kept for the DRC viewer, and it can also list 2D edges one
+# track over capacity that layer assignment then resolved.
 file delete -force $reports/groute_congestion.rpt
-global_route -congestion_report_file $reports/groute_congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -69,7 +73,7 @@ proc reroute {name} {
   global reports
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/groute_congestion_$name.rpt
+  global_route -end_incremental -congestion_report_file $reports/groute_congestion_$name.rpt
   estimate_parasitics -global_routing
 }
 repair_design
@@ -77,14 +81,6 @@ reroute design
 repair_timing -setup -skip_last_gasp -max_passes 10
 reroute setup
 check_placement -verbose
-
-# Overflow stops the flow here: detailed routing starts only from a global
-# route without it.
-foreach report [glob -nocomplain $reports/groute_congestion*.rpt] {
-  if {[file size $report] > 0} {
-    error "global route overflow, see $report"
-  }
-}
 
 # timing at both corners
 puts "after repair"
