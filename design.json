@@ -60,16 +60,16 @@
     "plusargs": [
       "+test=workload",
       "+test=empty_orders",
-      "+test=frames",
-      "+test=capture_errors",
+      "+test=frames,capture_errors",
       "+test=backpressure",
       "+test=config",
-      "+test=resets +seed=2",
+      "+test=resets,reset_sweep +seed=2",
       "+test=fifo_reset +reset=compute",
       "+test=fifo_reset +reset=fabric",
-      "+test=reset_sweep",
       "+test=reset_start +start=apart +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=reset_start +start=together +verilator+rand+reset+2 +verilator+seed+4"
+      "+test=reset_start +start=together +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=lost_stream",
+      "+test=renumber"
     ]
   },
   "spec": "doc/plan.rst",

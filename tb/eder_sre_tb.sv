@@ -20,13 +20,22 @@ module eder_sre_tb;
   localparam int DROPPED_LIMIT = 65535;
   localparam int PROGRESS_LIMIT = 50000;
   localparam int FIFO_RECORDS = 17;
-  localparam int ORDER_ENTRIES = 8;
+  localparam int ORDER_ENTRIES = 32;
+  localparam int ORDER_RUN_RECORDS = 256;
   localparam logic [63:0] UNREAD_BEAT = 64'hBAD0_BAD0_BAD0_BAD0;
   localparam logic [31:0] UNREAD_WORD = 32'hBAD0_BAD0;
 
   // A closing record frees its buffer only once the mixer has read it, which the ports never show. We
   // count the buffer free when every earlier peak has left the fabric port, plus this many cycles.
   localparam int RELEASE_MARGIN = 64;
+
+  // The mixer reads a chirp at one sample a cycle, so a buffer is never freed sooner than this after the
+  // binding of a peak that it still has to read.
+  localparam int READ_CYCLES = 2 * SAMPLES_PER_CHIRP;
+
+  // A buffer that no record can close gets its frame-end entry within a few cycles, behind any packet
+  // that the port took meanwhile.
+  localparam int STRAND_CYCLES = 8;
 
   // capture states of the bench model
   localparam int CAPTURE_IDLE = 0;
@@ -97,13 +106,17 @@ module eder_sre_tb;
   int    fabric_phase_ps = 0;
   int    watchdog_cycles = 100000;
 
-  // watchdog budgets were set at eight lanes; the plan's cycle count scales them
-  function automatic int lane_scaled(int cycles);
+  // Two chirps of the solver at the package's lane count, with the load and unload at their budget:
+  // 27,568 cycles at 6 lanes and 20,848 at 8.
+  function automatic int detection_cycles();
     int slots;
-    int detection;
-    slots = (96 + LANES - 1) / LANES;
-    detection = 2 * (35 * (24 * slots + 8) + 64);
-    return int'(longint'(cycles) * detection / 20848);
+    slots = (PASSES_PER_ROUND + LANES - 1) / LANES;
+    return 2 * (ROUNDS * (PASS_CYCLES * slots + ROUND_GAP) + LOAD_UNLOAD);
+  endfunction
+
+  // watchdog budgets were set at eight lanes
+  function automatic int lane_scaled(int cycles);
+    return int'(longint'(cycles) * detection_cycles() / 20848);
   endfunction
 
   // progress
@@ -177,9 +190,15 @@ module eder_sre_tb;
     32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0
   };
 
+  // Directed empty records from empty_orders.hex, one for each pair of up and down model orders that
+  // gives one. The record's [3:2] and [1:0] hold the two orders.
+  localparam int EMPTY_CASE = WEAK_CASE + 1;
+  localparam int EMPTY_CASE_COUNT = 5;
+  localparam logic [3:0] EMPTY_ORDERS [EMPTY_CASE_COUNT] = '{4'b00_00, 4'b00_01, 4'b00_10, 4'b01_00, 4'b10_00};
+
   // test vectors
   logic [63:0] frame_beat [FRAME_COUNT * FRAME_BEATS];
-  logic [31:0] case_word [(WEAK_CASE + 1) * CASE_WORDS];
+  logic [31:0] case_word [(EMPTY_CASE + EMPTY_CASE_COUNT) * CASE_WORDS];
 
   function automatic logic [31:0] case_line(int index, int line);
     return case_word[index * CASE_WORDS + line];
@@ -226,22 +245,38 @@ module eder_sre_tb;
     end
   endfunction
 
+  function automatic void check_empty_case(int order_pair);
+    int index;
+    logic [63:0] expected;
+    index = EMPTY_CASE + order_pair;
+    expected = {1'b1, REC_EMPTY, 4'd0, 53'd0, EMPTY_ORDERS[order_pair]};
+    if (case_record_count(index) != 1 || case_record(index, 0) != expected || !case_has_reset_config(index))
+      fail($sformatf("empty_orders.hex case %0d: expected one record %016h at the reset configuration, found %0d, %016h",
+                     order_pair, expected, case_record_count(index), case_record(index, 0)));
+  endfunction
+
   task automatic load_cases();
     string frames_file;
     string peaks_file;
+    string empty_file;
     frames_file = {cases_dir, "/frames.hex"};
     peaks_file = {cases_dir, "/peaks.hex"};
+    empty_file = {cases_dir, "/empty_orders.hex"};
     foreach (frame_beat[i]) frame_beat[i] = UNREAD_BEAT;
     foreach (case_word[i]) case_word[i] = UNREAD_WORD;
     $readmemh(frames_file, frame_beat);
     $readmemh(peaks_file, case_word, 0, CASE_COUNT * CASE_WORDS - 1);
     foreach (WEAK_CASE_WORDS[line]) case_word[WEAK_CASE * CASE_WORDS + line] = WEAK_CASE_WORDS[line];
+    $readmemh(empty_file, case_word, EMPTY_CASE * CASE_WORDS, (EMPTY_CASE + EMPTY_CASE_COUNT) * CASE_WORDS - 1);
     if (frame_beat[FRAME_COUNT * FRAME_BEATS - 1] == UNREAD_BEAT)
       fail({frames_file, " is missing or short"});
     if (case_word[CASE_COUNT * CASE_WORDS - 1] == UNREAD_WORD)
       fail({peaks_file, " is missing or short"});
+    if (case_word[(EMPTY_CASE + EMPTY_CASE_COUNT) * CASE_WORDS - 1] == UNREAD_WORD)
+      fail({empty_file, " is missing or short"});
     if (error_count == 0) begin
-      for (int index = 0; index <= WEAK_CASE; index++) check_case(index);
+      for (int index = 0; index < EMPTY_CASE + EMPTY_CASE_COUNT; index++) check_case(index);
+      for (int order_pair = 0; order_pair < EMPTY_CASE_COUNT; order_pair++) check_empty_case(order_pair);
     end
   endtask
 
@@ -310,6 +345,10 @@ module eder_sre_tb;
   bit          release_pending [2] = '{1'b0, 1'b0};
   int          release_after [2] = '{0, 0};
   int          release_mark [2] = '{-1, -1};
+  int          release_earliest [2] = '{0, 0};
+  int          reads_until = 0;
+  int          strand_cycle [2] = '{-1, -1};
+  bit          buffer_orphan [2] = '{1'b0, 1'b0};
   int          dropped = 0;
   int          drops_total = 0;
   int          capture_state = CAPTURE_IDLE;
@@ -344,6 +383,7 @@ module eder_sre_tb;
   bit          peak_flush_stale [MAX_PEAKS];
   int          peak_waiting_buffer [MAX_PEAKS];
   bit          peak_closes_frame [MAX_PEAKS];
+  int          peak_first_cycle [MAX_PEAKS];
   int          vanished_epoch = -1;
   int          waiting_peak = -1;
   int          computed_done [MAX_PEAKS];
@@ -356,11 +396,58 @@ module eder_sre_tb;
     return expected_frame + 32'(distance) - 32'd16;
   endfunction
 
+  // A record binds neither a buffer whose closing entry is queued nor one that a FRAME packet orphaned.
   function automatic int find_held(logic [31:0] frame);
     for (int b = 0; b < 2; b++) begin
-      if (buffer_state[b] != BUF_FREE && buffer_frame[b] == frame) return b;
+      if (buffer_state[b] != BUF_FREE && buffer_frame[b] == frame && !buffer_orphan[b] && !release_pending[b])
+        return b;
     end
     return -1;
+  endfunction
+
+  // frames from 8 below a FRAME packet's number to 1 below can still be bound after it
+  function automatic bit frame_kept(logic [31:0] frame, logic [31:0] number);
+    logic [31:0] difference;
+    difference = number - frame - 32'd1;
+    return difference < 32'd8;
+  endfunction
+
+  // The mixer takes the peak queue in order, so a release waits for every peak bound before it.
+  function automatic void queue_release(int holder, int earliest);
+    release_pending[holder] = 1'b1;
+    release_after[holder] = peaks_accepted;
+    release_mark[holder] = -1;
+    release_earliest[holder] = earliest > reads_until ? earliest : reads_until;
+    strand_cycle[holder] = -1;
+  endfunction
+
+  // A held buffer whose frame lies more than 8 below the expected one, or that a FRAME packet orphaned,
+  // can no longer be named by a record, so the block queues its frame-end itself.
+  function automatic void update_strands();
+    logic [31:0] distance;
+    for (int b = 0; b < 2; b++) begin
+      distance = expected_frame - buffer_frame[b];
+      if (buffer_state[b][1] && !release_pending[b] && (buffer_orphan[b] || (!distance[31] && distance > 32'd8))) begin
+        queue_release(b, clk_cycle);
+        strand_cycle[b] = clk_cycle;
+      end
+      if (release_pending[b] && strand_cycle[b] >= 0 && clk_cycle - strand_cycle[b] <= STRAND_CYCLES) begin
+        release_after[b] = peaks_accepted;
+        if (release_earliest[b] < reads_until) release_earliest[b] = reads_until;
+      end
+    end
+  endfunction
+
+  // The ports never show a release. A run that knows the mixer has read a buffer's last peak frees it here.
+  function automatic void assume_released(logic [31:0] frame);
+    for (int b = 0; b < 2; b++) begin
+      if (buffer_state[b] != BUF_FREE && buffer_frame[b] == frame && release_pending[b]) begin
+        release_pending[b] = 1'b0;
+        buffer_state[b] = BUF_FREE;
+        return;
+      end
+    end
+    fail($sformatf("bench: frame %0d has no buffer waiting for its release", frame));
   endfunction
 
   function automatic bit frame_not_before(logic [31:0] frame, logic [31:0] reference);
@@ -388,16 +475,17 @@ module eder_sre_tb;
     peak_flush_stale[index] = 1'b0;
     peak_waiting_buffer[index] = -1;
     peak_closes_frame[index] = 1'b0;
+    peak_first_cycle[index] = -1;
   endfunction
 
   function automatic void bind_peak(int index, int holder);
     peak_lost[index] = 1'b0;
     peak_bind_cycle[index] = clk_cycle;
     buffer_state[holder] = BUF_IN_USE;
+    reads_until = clk_cycle + READ_CYCLES;
     if (peak_closes_frame[index]) begin
-      release_pending[holder] = 1'b1;
+      queue_release(holder, clk_cycle);
       release_after[holder] = index + 1;
-      release_mark[holder] = -1;
     end
   endfunction
 
@@ -463,11 +551,7 @@ module eder_sre_tb;
     holder = synced ? find_held(frame) : -1;
     if (holder >= 0 && buffer_state[holder] == BUF_FILLING)
       fail($sformatf("bench: FRAME_END for frame %0d sent while that frame is still being captured", frame));
-    if (holder >= 0) begin
-      release_pending[holder] = 1'b1;
-      release_after[holder] = peaks_accepted;
-      release_mark[holder] = -1;
-    end
+    if (holder >= 0) queue_release(holder, clk_cycle);
     if (synced && frame_not_before(frame, expected_frame)) expected_frame = frame + 32'd1;
   endfunction
 
@@ -491,6 +575,9 @@ module eder_sre_tb;
         synced = 1'b1;
         next_frame = {16'd0, packet[15:0]};
         expected_frame = {16'd0, packet[15:0]};
+        for (int b = 0; b < 2; b++) begin
+          if (buffer_state[b] != BUF_FREE && !frame_kept(buffer_frame[b], expected_frame)) buffer_orphan[b] = 1'b1;
+        end
         last_frame_packet_cycle = clk_cycle;
       end
       default: ;
@@ -520,8 +607,9 @@ module eder_sre_tb;
     end
 
     if (free_buffer < 0) begin
-      if (release_pending[0] || release_pending[1])
-        fail("bench: a frame start races a buffer release");
+      for (int b = 0; b < 2; b++) begin
+        if (release_pending[b] && clk_cycle >= release_earliest[b]) fail("bench: a frame start races a buffer release");
+      end
       if (dropped < DROPPED_LIMIT) dropped++;
       drops_total++;
       last_start_dropped = 1'b1;
@@ -530,6 +618,7 @@ module eder_sre_tb;
       last_start_dropped = 1'b0;
       buffer_state[free_buffer] = BUF_FILLING;
       buffer_frame[free_buffer] = number;
+      buffer_orphan[free_buffer] = 1'b0;
       capture_buffer = free_buffer;
       capture_state = CAPTURE_UP;
       capture_beats = 1;
@@ -591,7 +680,9 @@ module eder_sre_tb;
     for (int b = 0; b < 2; b++) begin
       buffer_state[b] = BUF_FREE;
       release_pending[b] = 1'b0;
+      buffer_orphan[b] = 1'b0;
     end
+    reads_until = 0;
     dropped = 0;
     model_threshold1 = THRESH_RESET;
     model_threshold2 = THRESH_RESET;
@@ -675,6 +766,7 @@ module eder_sre_tb;
         if (peak_flush_epoch[later] == peak_flush_epoch[index]) peak_may_flush[later] = 1'b0;
       end
     end
+    if (peak_received[index] == 0) peak_first_cycle[index] = clk_cycle;
     peak_received[index]++;
     if (peak_received[index] == peak_record_count(index)) close_peak(index, OUTCOME_RECEIVED);
   endfunction
@@ -821,6 +913,7 @@ module eder_sre_tb;
       if (!in_reset) model_packet(pk_data, offered_case, offered_intent);
     end
     if (cap_valid && !in_reset) model_beat(cap_start, cap_dir);
+    update_strands();
     update_releases();
     free_buffers = int'(buffer_state[0] == BUF_FREE) + int'(buffer_state[1] == BUF_FREE);
 
@@ -1214,7 +1307,7 @@ module eder_sre_tb;
     int first_case;
     int second_case;
     int cycles_per_detection;
-    watchdog_cycles = lane_scaled(200000);
+    watchdog_cycles = clk_cycle + lane_scaled(200000);
     power_up();
     synchronize(16'(random_word()));
 
@@ -1235,6 +1328,27 @@ module eder_sre_tb;
     $display("FIGURE lanes %0d", LANES);
   endtask
 
+  // One peak for each pair of model orders that gives an empty record, each record compared whole.
+  task automatic test_empty_orders();
+    logic [31:0] number;
+    int index;
+    watchdog_cycles = clk_cycle + lane_scaled(200000);
+    power_up();
+    synchronize(16'(random_word()));
+
+    for (int order_pair = 0; order_pair < EMPTY_CASE_COUNT; order_pair++) begin
+      index = EMPTY_CASE + order_pair;
+      wait_free_buffer();
+      frame_with_peaks(case_content(index), 1, index, index, number);
+      note($sformatf("peak %0d, frame %0d: empty record for up order %0d and down order %0d", peaks_accepted - 1,
+                     number, EMPTY_ORDERS[order_pair][3:2], EMPTY_ORDERS[order_pair][1:0]));
+    end
+    wait_all_checked();
+
+    if (computed_count != EMPTY_CASE_COUNT)
+      fail($sformatf("%0d of %0d empty records arrived equal to their cases", computed_count, EMPTY_CASE_COUNT));
+  endtask
+
   // A compute reset in mid-frame, several peaks a frame, and a frame dropped with both buffers busy
   task automatic test_frames();
     logic [31:0] number;
@@ -1244,7 +1358,7 @@ module eder_sre_tb;
     int first_case;
     int second_case;
     int last_case;
-    watchdog_cycles = lane_scaled(110000);
+    watchdog_cycles = clk_cycle + lane_scaled(110000);
     power_up();
     synchronize(16'(random_word()));
 
@@ -1307,7 +1421,7 @@ module eder_sre_tb;
     int long_case;
     int content;
     int started;
-    watchdog_cycles = lane_scaled(80000);
+    watchdog_cycles = clk_cycle + lane_scaled(80000);
     beat_gap_percent = 2;
     power_up();
     synchronize(16'(random_word()));
@@ -1371,7 +1485,9 @@ module eder_sre_tb;
     int queue_case;
     int started;
     int accepted_before;
-    watchdog_cycles = lane_scaled(110000);
+    int run_peaks;
+    logic [3:0] run_tag;
+    watchdog_cycles = clk_cycle + lane_scaled(110000);
     power_up();
     synchronize(16'(random_word()));
     pk_gap_percent = 30;
@@ -1402,6 +1518,7 @@ module eder_sre_tb;
     wait_all_checked();
 
     // fabric stalled: the FIFO and the order queue fill, then pk_ready falls
+    // Lost peaks of two alternating tags take an order entry each.
     ready_percent = 0;
     pk_gap_percent = 10;
     cycles(20);
@@ -1409,11 +1526,12 @@ module eder_sre_tb;
     waiting = first + 32'd1;
     fork
       begin
-        for (int filler = 0; filler < FIFO_RECORDS + ORDER_ENTRIES; filler++) send_lost_peak(first[3:0] - 4'd2, 1'b0);
+        for (int filler = 0; filler < FIFO_RECORDS + ORDER_ENTRIES; filler++)
+          send_lost_peak(first[3:0] - (filler % 2 == 0 ? 4'd2 : 4'd3), 1'b0);
         send_lost_peak(waiting[3:0], 1'b1);
       end
       begin
-        cycles(FIFO_RECORDS + ORDER_ENTRIES + 400);
+        cycles(3 * (FIFO_RECORDS + ORDER_ENTRIES) + 400);
         if (pk_accepted != accepted_before + FIFO_RECORDS + ORDER_ENTRIES)
           fail($sformatf("with the fabric stalled the port took %0d peaks, expected %0d",
                          pk_accepted - accepted_before, FIFO_RECORDS + ORDER_ENTRIES));
@@ -1432,6 +1550,30 @@ module eder_sre_tb;
     send_lost_peak(waiting[3:0] + 4'd8, 1'b1);
     send_lost_peak(waiting[3:0] + 4'd15, 1'b1);
     send_case_peak(wrap_case, wrapped, 1'b1);
+    wait_all_checked();
+
+    // A run of lost peaks of one tag shares one order entry of up to 256 records, so with the fabric
+    // stalled the port takes a full entry's run and one more peak in the last free entry.
+    ready_percent = 0;
+    cycles(20);
+    accepted_before = pk_accepted;
+    run_tag = expected_frame[3:0] - 4'd4;
+    run_peaks = FIFO_RECORDS + ORDER_ENTRIES - 2 + ORDER_RUN_RECORDS + 1;
+    fork
+      begin
+        for (int filler = 0; filler < FIFO_RECORDS + ORDER_ENTRIES - 2; filler++)
+          send_lost_peak(expected_frame[3:0] - (filler % 2 == 0 ? 4'd2 : 4'd3), 1'b0);
+        repeat (ORDER_RUN_RECORDS + 1) send_lost_peak(run_tag, 1'b0);
+        send_lost_peak(expected_frame[3:0] - 4'd2, 1'b0);
+      end
+      begin
+        cycles(2 * run_peaks + 400);
+        if (pk_accepted != accepted_before + run_peaks)
+          fail($sformatf("with the fabric stalled and %0d lost peaks of tag %0d the port took %0d peaks, expected %0d",
+                         ORDER_RUN_RECORDS + 1, run_tag, pk_accepted - accepted_before, run_peaks));
+        ready_percent = 100;
+      end
+    join
     wait_all_checked();
 
     // peak queue full behind a busy mixer, then cleared by a compute reset
@@ -1473,7 +1615,7 @@ module eder_sre_tb;
     int second_case;
     int third_case;
     int started;
-    watchdog_cycles = lane_scaled(120000);
+    watchdog_cycles = clk_cycle + lane_scaled(120000);
     power_up();
     send_reserved();
     send_reserved();
@@ -1544,7 +1686,7 @@ module eder_sre_tb;
     int offer_cycle;
     int index;
     int started;
-    watchdog_cycles = lane_scaled(110000);
+    watchdog_cycles = clk_cycle + lane_scaled(110000);
     power_up();
     synchronize(16'(random_word()));
     ready_percent = 40 + random_below(60);
@@ -1751,7 +1893,7 @@ module eder_sre_tb;
     void'($value$plusargs("reset=%s", reset_choice));
     compute = reset_choice != "fabric";
     fabric = reset_choice != "compute";
-    watchdog_cycles = lane_scaled(60000 + (compute ? 9 : 0) * 25000 + (fabric ? 14 : 0) * 25000);
+    watchdog_cycles = clk_cycle + lane_scaled(60000 + (compute ? 9 : 0) * 25000 + (fabric ? 14 : 0) * 25000);
     power_up();
     synchronize(16'(random_word()));
     ready_percent = 100;
@@ -1802,13 +1944,14 @@ module eder_sre_tb;
   endtask
 
   // a detection, so that the range scale and both thresholds show in its records
-  function automatic int reset_config_case();
+  function automatic int reset_config_case(int avoid_content = -1);
     int index;
     logic [63:0] record;
     for (int step = 0; step < CASE_COUNT; step++) begin
       index = pick_case(-1);
       record = case_record(index, 0);
-      if (case_has_reset_config(index) && record[62:61] == REC_DETECTION) return index;
+      if (case_has_reset_config(index) && record[62:61] == REC_DETECTION && case_content(index) != avoid_content)
+        return index;
     end
     return -1;
   endfunction
@@ -1826,7 +1969,7 @@ module eder_sre_tb;
     int rise_cycle;
     order = "together";
     void'($value$plusargs("start=%s", order));
-    watchdog_cycles = lane_scaled(60000);
+    watchdog_cycles = clk_cycle + lane_scaled(60000);
     number = 16'(random_word());
     lost = 0;
 
@@ -2017,13 +2160,322 @@ module eder_sre_tb;
   endtask
 
   task automatic test_reset_sweep();
-    watchdog_cycles = 40000;
+    watchdog_cycles = clk_cycle + 40000;
     power_up();
     ready_percent = 100;
     calibrate_trip(EARLY_PHASE_PS);
     sweep_reset(1'b0);
     sweep_reset(1'b1);
   endtask
+
+  // frames and peaks at one beat and one packet a cycle, with the reset configuration
+  localparam int DROP_IDLE_CYCLES = 3;
+
+  task automatic send_frame_whole(int content);
+    send_chirp(content, 1'b0, BEATS_PER_CHIRP);
+    send_chirp(content, 1'b1, BEATS_PER_CHIRP);
+  endtask
+
+  task automatic send_drops(int count);
+    for (int frame = 0; frame < count; frame++) begin
+      send_beat(1'b1, 1'b0, {random_word(), random_word()});
+      cycles(DROP_IDLE_CYCLES);
+    end
+  endtask
+
+  task automatic frame_then_peak(int index, output logic [31:0] number);
+    number = next_frame;
+    send_frame_whole(case_content(index));
+    cycles(1);
+    send_packet(peak_packet(index, number, 1'b1), index, INTENT_BOUND);
+  endtask
+
+  task automatic wait_free_buffers(int count);
+    while (free_buffers < count) cycles(POLL_CYCLES);
+  endtask
+
+  function automatic int distinct_case(int avoid_content);
+    int index;
+    index = reset_config_case(avoid_content);
+    if (index < 0) fail("no two detection cases in peaks.hex with the reset configuration on different frames");
+    return index < 0 ? 0 : index;
+  endfunction
+
+  // An idle mixer reads both chirps of the first peak after a reset (2,048 cycles) with one covariance
+  // build between them, so that peak's buffer is free well within this many cycles of its binding. The
+  // RTL frees it about 2,900 cycles after the binding.
+  localparam int FIRST_RELEASE_CYCLES = 4096;
+
+  // Frames A and B are captured back to back and the next frames are dropped at once. Their peaks come
+  // back to back, A and B bound and the rest lost. Frame D is captured as soon as A's buffer is free, and
+  // its peak must reach the mixer while the solver still works on A and B, so that D's first record
+  // follows B's within two chirps of the solver.
+  task automatic lost_stream(int drops, int several_every, int several);
+    logic [31:0] first;
+    logic [31:0] dropped_frame;
+    logic [31:0] last_frame;
+    int cases [3];
+    int index [3];
+    int fork_cycle;
+    int lost_peaks;
+    int gap;
+    int limit;
+    bit records_sent;
+    power_up();
+    ready_percent = 100;
+    pk_gap_percent = 0;
+    beat_gap_percent = 0;
+    synchronize(16'(random_word()));
+    first = next_frame;
+    cases[0] = distinct_case(-1);
+    cases[1] = distinct_case(case_content(cases[0]));
+    cases[2] = distinct_case(case_content(cases[1]));
+
+    send_frame_whole(case_content(cases[0]));
+    send_frame_whole(case_content(cases[1]));
+    fork_cycle = clk_cycle;
+    records_sent = 1'b0;
+    lost_peaks = 0;
+    fork
+      send_drops(drops);
+      begin
+        cycles(1);
+        index[0] = peaks_accepted;
+        send_packet(peak_packet(cases[0], first, 1'b1), cases[0], INTENT_BOUND);
+        index[1] = peaks_accepted;
+        send_packet(peak_packet(cases[1], first + 32'd1, 1'b1), cases[1], INTENT_BOUND);
+        for (int frame = 0; frame < drops; frame++) begin
+          dropped_frame = first + 32'd2 + 32'(frame);
+          if (several_every > 0 && frame % several_every == 0) begin
+            repeat (several - 1) send_lost_peak(dropped_frame[3:0], 1'b0);
+            lost_peaks += several - 1;
+          end
+          send_lost_peak(dropped_frame[3:0], 1'b1);
+          lost_peaks++;
+        end
+        records_sent = 1'b1;
+      end
+      begin
+        wait_cycle(fork_cycle + 2 + FIRST_RELEASE_CYCLES);
+        if (peaks_accepted <= index[0]) fail("bench: A's peak was not taken");
+        assume_released(first);
+        last_frame = next_frame;
+        if (last_frame != first + 32'(drops + 2)) fail("bench: frame D is misnumbered in the model");
+        send_frame_whole(case_content(cases[2]));
+        cycles(1);
+        while (!records_sent) @(negedge clk);
+        index[2] = peaks_accepted;
+        send_packet(peak_packet(cases[2], last_frame, 1'b1), cases[2], INTENT_BOUND);
+      end
+    join
+    wait_all_checked();
+
+    gap = peak_first_cycle[index[2]] - peak_first_cycle[index[1]];
+    limit = detection_cycles();
+    $display("lost_stream: %0d frames dropped, %0d lost peaks, D's first record %0d cycles after B's, limit %0d",
+             drops, lost_peaks, gap, limit);
+    if (limit > CYCLE_BUDGET_LANES / LANES)
+      fail($sformatf("bench: two chirps of the solver take %0d cycles, over the budget of %0d", limit,
+                     CYCLE_BUDGET_LANES / LANES));
+    if (peak_first_cycle[index[1]] < 0 || peak_first_cycle[index[2]] < 0)
+      fail("B's or D's peak gave no record");
+    else if (gap > limit)
+      fail($sformatf("after %0d dropped frames D's first record came %0d cycles after B's, limit %0d", drops, gap,
+                     limit));
+  endtask
+
+  // Seven dropped frames with one peak each, then a stream's worth with three peaks in every fourth.
+  task automatic test_lost_stream();
+    watchdog_cycles = clk_cycle + lane_scaled(200000);
+    lost_stream(7, 0, 1);
+    lost_stream(27, 4, 3);
+  endtask
+
+  // Held buffers that no record can close. Each part starts from a reset, and its later frames must be
+  // captured into the freed buffers and bound.
+  localparam int RENUMBER_PAUSE = 50;
+
+  // Frames N and N+1 wait without records when a FRAME packet jumps at least 100 ahead. Frames M and M+1
+  // must then be bound, and no frame is dropped, which the last lost record's count shows.
+  task automatic renumber_jump();
+    logic [15:0] jump;
+    logic [31:0] jumped;
+    logic [31:0] number;
+    int first_case;
+    int second_case;
+    power_up();
+    synchronize(16'(random_below(64000)));
+    first_case = distinct_case(-1);
+    second_case = distinct_case(case_content(first_case));
+    send_frame_whole(case_content(first_case));
+    send_frame_whole(case_content(second_case));
+
+    cycles(RENUMBER_PAUSE);
+    jump = 16'd100 + 16'(random_below(1000));
+    jumped = next_frame + 32'(jump);
+    send_packet(with_junk({PK_FRAME, 13'd0, jumped[15:0]}), -1, INTENT_ANY);
+    cycles(FRAME_PACKET_GUARD + 4);
+    wait_free_buffers(2);
+    frame_then_peak(second_case, number);
+    if (number != jumped) fail("bench: FRAME packet not applied in the model");
+    frame_then_peak(first_case, number);
+    send_lost_peak(jumped[3:0] - 4'd3, 1'b0);
+    wait_all_checked();
+    if (dropped != 0) fail($sformatf("bench: %0d frames dropped in the model after the jump", dropped));
+    note($sformatf("FRAME jumped %0d ahead: frames %0d and %0d bound", jump, jumped, jumped + 32'd1));
+  endtask
+
+  // Frame N has a peak bound, and frame N+1 is in its down chirp, when a FRAME packet jumps back 3 to 6.
+  // Both frames are then orphans that records can still name, so a record for either comes back lost,
+  // and one for N+1 does not wait for its capture. Both buffers must be freed, and frames M and M+1
+  // captured and bound.
+  localparam int ORPHAN_WAIT_LIMIT = 8;
+
+  task automatic renumber_backward();
+    logic [15:0] jump;
+    logic [31:0] held;
+    logic [31:0] filling;
+    logic [31:0] back;
+    logic [31:0] number;
+    int held_case;
+    int later_case;
+    int start_cycle;
+    int offer_cycle;
+    power_up();
+    synchronize(16'(1100 + random_below(64000)));
+    held_case = distinct_case(-1);
+    later_case = distinct_case(case_content(held_case));
+    held = next_frame;
+    filling = held + 32'd1;
+    jump = 16'd3 + 16'(random_below(4));
+    back = held - 32'(jump);
+    start_cycle = clk_cycle;
+    fork
+      begin
+        send_frame_whole(case_content(held_case));
+        send_frame_whole(case_content(later_case));
+      end
+      begin
+        wait_cycle(start_cycle + FRAME_BEATS + 2);
+        send_packet(peak_packet(held_case, held, 1'b0), held_case, INTENT_BOUND);
+        wait_cycle(start_cycle + FRAME_BEATS + BEATS_PER_CHIRP + 40);
+        send_packet(with_junk({PK_FRAME, 13'd0, back[15:0]}), -1, INTENT_ANY);
+        cycles(4);
+        offer_cycle = clk_cycle;
+        send_lost_peak(filling[3:0], 1'b0);
+        if (capture_state != CAPTURE_DOWN) fail("bench: the orphaned frame's record came after its capture");
+        send_lost_peak(held[3:0], 1'b0);
+        if (clk_cycle - offer_cycle > ORPHAN_WAIT_LIMIT)
+          fail($sformatf("the record for orphaned frame %0d, still being captured, held the port for %0d cycles",
+                         filling, clk_cycle - offer_cycle));
+      end
+    join
+
+    wait_free_buffer();
+    frame_then_peak(later_case, number);
+    if (number != back) fail("bench: FRAME packet not applied in the model");
+    wait_free_buffer();
+    frame_then_peak(held_case, number);
+    wait_all_checked();
+    note($sformatf("FRAME jumped %0d back: frames %0d and %0d bound", jump, back, back + 32'd1));
+  endtask
+
+  // Frame N gets no record, and the records of N+1 and of seven dropped frames move the expected frame
+  // to N+9. A late peak of N+1 after its closing one is lost. N's buffer must be freed, so that N+9 and
+  // N+10 are both captured and bound.
+  task automatic renumber_behind();
+    logic [31:0] left;
+    logic [31:0] frame;
+    logic [31:0] number;
+    int left_case;
+    int bound_case;
+    power_up();
+    synchronize(16'(random_word()));
+    left_case = distinct_case(-1);
+    bound_case = distinct_case(case_content(left_case));
+    left = next_frame;
+    send_frame_whole(case_content(left_case));
+    send_frame_whole(case_content(bound_case));
+    fork
+      send_drops(7);
+      begin
+        cycles(1);
+        frame = left + 32'd1;
+        send_packet(peak_packet(bound_case, frame, 1'b1), bound_case, INTENT_BOUND);
+        send_lost_peak(frame[3:0], 1'b0);
+      end
+    join
+    for (int step = 2; step <= 8; step++) begin
+      frame = left + 32'(step);
+      send_lost_peak(frame[3:0], 1'b1);
+    end
+
+    wait_free_buffers(2);
+    frame_then_peak(left_case, number);
+    if (number != left + 32'd9) fail("bench: frames after the drops are misnumbered in the model");
+    frame_then_peak(bound_case, number);
+    wait_all_checked();
+    note($sformatf("frame %0d left behind: frames %0d and %0d bound", left, left + 32'd9, left + 32'd10));
+  endtask
+
+  // A FRAME packet nine above frame N orphans N, while N+1 (eight below) still binds its peak. A frame
+  // captured next takes N's freed buffer.
+  task automatic renumber_kept();
+    logic [31:0] older;
+    logic [31:0] number;
+    logic [31:0] renumbered;
+    int older_case;
+    int kept_case;
+    power_up();
+    synchronize(16'(random_below(65000)));
+    older_case = distinct_case(-1);
+    kept_case = distinct_case(case_content(older_case));
+    older = next_frame;
+    send_frame_whole(case_content(older_case));
+    send_frame_whole(case_content(kept_case));
+
+    cycles(RENUMBER_PAUSE);
+    renumbered = older + 32'd9;
+    send_packet(with_junk({PK_FRAME, 13'd0, renumbered[15:0]}), -1, INTENT_ANY);
+    cycles(FRAME_PACKET_GUARD + 4);
+    send_packet(peak_packet(kept_case, older + 32'd1, 1'b1), kept_case, INTENT_BOUND);
+    wait_free_buffer();
+    frame_then_peak(older_case, number);
+    if (number != renumbered) fail("bench: FRAME packet not applied in the model");
+    wait_all_checked();
+    note($sformatf("FRAME %0d: frame %0d bound, frame %0d freed", renumbered, older + 32'd1, older));
+  endtask
+
+  task automatic test_renumber();
+    string part;
+    part = "all";
+    void'($value$plusargs("part=%s", part));
+    watchdog_cycles = clk_cycle + lane_scaled(300000);
+    if (part == "all" || part == "jump") renumber_jump();
+    if (part == "all" || part == "backward") renumber_backward();
+    if (part == "all" || part == "behind") renumber_behind();
+    if (part == "all" || part == "kept") renumber_kept();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "empty_orders": test_empty_orders();
+      "frames": test_frames();
+      "capture_errors": test_capture_errors();
+      "backpressure": test_backpressure();
+      "config": test_config();
+      "resets": test_resets();
+      "fifo_reset": test_fifo_reset();
+      "reset_start": test_reset_start();
+      "reset_sweep": test_reset_sweep();
+      "lost_stream": test_lost_stream();
+      "renumber": test_renumber();
+      default: fail({"unknown test ", name});
+    endcase
+  endtask
+
+  int first_letter;
 
   initial begin
     $timeformat(-9, 3, " ns", 0);
@@ -2035,18 +2487,18 @@ module eder_sre_tb;
       run_fabric_clk();
     join_none
 
-    case (test_name)
-      "workload": test_workload();
-      "frames": test_frames();
-      "capture_errors": test_capture_errors();
-      "backpressure": test_backpressure();
-      "config": test_config();
-      "resets": test_resets();
-      "fifo_reset": test_fifo_reset();
-      "reset_start": test_reset_start();
-      "reset_sweep": test_reset_sweep();
-      default: fail({"unknown test ", test_name});
-    endcase
+    // A run may list several tests, separated by commas, which follow one another from the same start.
+    first_letter = 0;
+    for (int position = 0; position <= test_name.len(); position++) begin
+      if (position == test_name.len() || test_name.getc(position) == ",") begin
+        pk_gap_percent = 0;
+        beat_gap_percent = 0;
+        ready_percent = 100;
+        filler_tag = -1;
+        run_test(test_name.substr(first_letter, position - 1));
+        first_letter = position + 1;
+      end
+    end
     finish_bench();
   end
 
