@@ -167,18 +167,22 @@ a peak carries the down chirp's bin.
 
 The peak queue holds four entries. The record-order queue holds 32 entries for the
 peaks accepted and not yet written out. A bound peak takes one entry. A lost peak
-joins the tail entry when that entry is a lost one with the same tag and holds
+joins the tail entry when that entry is a lost one with the same tag and has taken
 fewer than 256 records, and takes a new entry otherwise, so the flagged peaks of
 one dropped frame take one entry. Records still leave in the order in which their
 peaks were accepted.
 
 The depth follows from the sustained stream. At six lanes a detection takes
 27,456 cycles, so about 27 frames of 1,024 cycles arrive while the solver works on
-one peak, and they are dropped while both buffers are held. About 29 of the 32
-entries hold that bound peak, one lost entry for each dropped frame and the next
-bound peak. The next bound peak therefore reaches the mixer while the solver works
-on the one before, and the sustained rate holds whatever number of lost peaks lies
-between them.
+one peak, and they are dropped while both buffers are held. In such a stream the
+queue does fill, because it keeps every entry from the oldest peak not yet written,
+about two detections back, and ``pk_ready`` then falls. Once that oldest peak has
+been written, the next peak, a lost entry for each frame dropped after it and the
+bound peak after that take about 29 of the 32 entries, so that bound peak is
+accepted then and reaches the mixer before the solver needs it. The sustained rate
+therefore holds whatever number of lost peaks lies between two bound peaks. The
+testbench's ``lost_stream`` run checks this with 7 and with 27 dropped frames
+between two bound peaks.
 
 ``pk_ready`` is low while the peak queue is full or all 32 order entries are taken,
 while the next record's frame is FILLING, while the compute side is in reset, in the

@@ -162,14 +162,14 @@ proc eco_report {tag} {
     report_clock_slack $clock typical min
     report_clock_slack $clock slow min
   }
-  set setup [llength [find_timing_paths -path_delay max -scenes slow -slack_max [sta::time_ui_sta $setup_margin] -group_path_count 100000 -endpoint_path_count 1]]
+  set setup [llength [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin -group_path_count 100000 -endpoint_path_count 1]]
   set hold 0
   foreach corner {fast typical slow} {
-    incr hold [llength [find_timing_paths -path_delay min -scenes $corner -slack_max [sta::time_ui_sta $hold_margin] -group_path_count 100000 -endpoint_path_count 1]]
+    incr hold [llength [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1]]
   }
   shift_hold_setup
   foreach corner {fast typical slow} {
-    incr hold [llength [find_timing_paths -path_delay min -scenes $corner -slack_max [sta::time_ui_sta $hold_margin] -group_path_count 100000 -endpoint_path_count 1]]
+    incr hold [llength [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1]]
   }
   shift_hold_restore
   unset_case_analysis [get_ports {scan_en test_mode}]
@@ -298,7 +298,7 @@ proc hold_paths {} {
       shift_hold_setup
     }
     foreach corner {fast typical slow} {
-      foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max [sta::time_ui_sta $hold_margin] -group_path_count 100000 -endpoint_path_count 1] {
+      foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1] {
         set cells {}
         foreach point [get_property $path points] {
           set cell [get_cells -quiet -of_objects [get_property $point pin]]
@@ -383,7 +383,7 @@ proc hold_state {} {
 
 proc setup_count {} {
   global setup_margin
-  return [llength [find_timing_paths -path_delay max -scenes slow -slack_max [sta::time_ui_sta $setup_margin] -group_path_count 100000 -endpoint_path_count 1]]
+  return [llength [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin -group_path_count 100000 -endpoint_path_count 1]]
 }
 
 # The register that has the named pin, then the cells up its clock path
