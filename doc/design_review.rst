@@ -286,3 +286,35 @@ Findings from the empty-record ECO (release 1.2)
        converging, and obstructions over the held shapes involved left three
        corners at via stacks on pins in place (runs/eco_empty_orders.rst).
        Release 1.2 is not signed off; release 1.1 is.
+
+Findings on the record-order queue and buffer release
+-----------------------------------------------------
+
+Two faults were found in the delivered design by working input sequences through
+it cycle by cycle, and one more by a long stream run of the mended design. The
+first two changed the plan (Peak input and configuration).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q-1
+     - Frames A and B are captured back to back and seven up starts follow while both buffers are held. The peaks of A, B and the seven dropped frames fill the 8-entry record-order queue, so the peak of the next captured frame D waits at the port until B's records are written. D's first record follows B's by 29,516 cycles at 6 lanes against the plan's 27,456, and the same count puts 10 to 12 lanes over their budgets.
+     - high
+     - The queue holds 32 entries, and a lost peak joins a lost entry of the same tag at the tail, so a dropped frame's peaks take one entry. The next bound peak then reaches the mixer while the solver works on the one before.
+     - Testbench run ``lost_stream``: 7 and 27 dropped frames between B and D, D's first record within two solver chirps of B's (27,454 cycles against 27,568; 29,709 and 29,811 before the fix). Run ``backpressure``: 17 + 32 peaks taken with the fabric stalled, and one 256-record run in one entry. Front-end unit bench cases ``same_tag_run``, ``run_limit`` and ``alternating_fill``.
+   * - Q-2
+     - Frames N and N+1 are held and get no records, and a FRAME packet then sets the number M = N + 100. No record can name N or N+1 again, so both buffers stay held and every later frame is dropped until a compute reset.
+     - high
+     - A FRAME packet makes every frame outside M-8 to M-1 an orphan, and a held buffer whose frame lies more than 8 below the expected one is left behind. For either, peak_in queues a frame-end entry of its own, and the mixer frees the buffer after any peak already bound to it. No record binds an orphan or a buffer whose close is queued.
+     - Testbench run ``renumber``: a FRAME far ahead, a FRAME backwards during a capture, a frame left behind, and a frame at M-8 still bound, each failing before the fix. Front-end unit bench cases ``frame_far_ahead``, ``frame_keeps_window``, ``left_behind``, ``in_use_left_behind``, ``frame_backwards``, ``frame_meets_capture`` and ``closed_by_frame_end``.
+   * - Q-3
+     - In a stream of 400 whole frames, each with one flagged peak, the 32-entry queue stayed full for most of the run and ``pk_ready`` was low against a waiting record, because the queue keeps every entry from the oldest peak not yet written, about two detections back.
+     - low
+     - None. The rate holds (27,452 to 27,455 cycles a detection, against 29,444 to 29,528 before Q-1's fix), because a bound peak needs only about 29 entries once the oldest peak has been written. The plan states the fill and the reason.
+     - A stream run of 400 frames made outside the testbench, once. It is not part of the bench, whose runs must stay short.
