@@ -212,10 +212,12 @@ proc vt_partner {master to} {
 
 # Every swap is kept, in order, for the apply step.
 set swaps {}
-proc swap_cell {name master} {
+# A cell is passed as the timer's object, since a tree buffer's name holds
+# its net's divider and brackets, which a lookup by name reads as hierarchy.
+proc swap_cell {cell master} {
   global swaps
-  replace_cell $name $master
-  lappend swaps [list $name $master]
+  replace_cell $cell $master
+  lappend swaps [list [get_full_name $cell] $master]
 }
 
 # the cell that drives a pin's net, or "" for a port
@@ -269,7 +271,7 @@ proc strengthen_drivers {pins what} {
       puts "eco: $what: driver [get_full_name $cell] of $name is $master, no stronger flavour"
       continue
     }
-    swap_cell [get_full_name $cell] $partner
+    swap_cell $cell $partner
     puts "eco: $what: [get_full_name $cell] $master to $partner for $name"
     incr swapped
   }
@@ -300,10 +302,12 @@ proc hold_paths {} {
     foreach corner {fast typical slow} {
       foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1] {
         set cells {}
+        set names {}
         foreach point [get_property $path points] {
           set cell [get_cells -quiet -of_objects [get_property $point pin]]
-          if {$cell ne "" && [lsearch -exact $cells [get_full_name $cell]] < 0} {
-            lappend cells [get_full_name $cell]
+          if {$cell ne "" && [lsearch -exact $names [get_full_name $cell]] < 0} {
+            lappend names [get_full_name $cell]
+            lappend cells $cell
           }
         }
         lappend paths [list [get_full_name [get_property $path endpoint]] [get_property $path slack] $cells]
@@ -326,20 +330,20 @@ proc slow_hold_paths {} {
     set paths [hold_paths]
     foreach path $paths {
       lassign $path endpoint slack cells
-      foreach name $cells {
+      foreach cell $cells {
+        set name [get_full_name $cell]
         if {[dict exists $tried $name]} {
           continue
         }
         dict set tried $name 1
-        set cell [get_cells $name]
         set master [get_property $cell ref_name]
         set partner [vt_partner $master L]
         if {$partner eq ""} {
           continue
         }
-        swap_cell $name $partner
+        swap_cell $cell $partner
         if {[cell_setup_slack $cell] < $setup_margin} {
-          swap_cell $name $master
+          swap_cell $cell $master
         } else {
           incr changed
         }
@@ -453,7 +457,7 @@ proc clock_hold_swaps {} {
         if {$partner eq ""} {
           continue
         }
-        swap_cell $name $partner
+        swap_cell $cell $partner
         lassign [hold_state] new_count new_worst new_paths
         set new_setup [setup_count]
         set new_clock_pins [llength [clock_slew_pins]]
@@ -465,7 +469,7 @@ proc clock_hold_swaps {} {
           incr kept
           incr changed
         } else {
-          swap_cell $name $master
+          swap_cell $cell $master
           puts [format "eco: clock-side hold swap: %s %s to %s undone: %d endpoints, worst %.1f ps, setup under the margin %d, clock pins %d" $name $master $partner $new_count $new_worst $new_setup $new_clock_pins]
         }
         if {$count == 0} {
