@@ -358,6 +358,10 @@ module eder_sre_tb;
   bit          last_start_dropped = 1'b0;
   int          last_up_start_cycle = -1000;
   int          last_frame_packet_cycle = -1000;
+  logic [31:0] frame_packet_number = '0;
+  logic [31:0] number_before_packet = '0;
+  bit          meeting_allowed = 1'b0;
+  int          meetings = 0;
   int          compute_resets = 0;
   int          fabric_resets = 0;
   int          fabric_resets_done = 0;
@@ -573,6 +577,8 @@ module eder_sre_tb;
         if (clk_cycle - last_up_start_cycle < FRAME_PACKET_GUARD)
           fail("bench: FRAME packet within 16 cycles after an up chirp start");
         synced = 1'b1;
+        number_before_packet = next_frame;
+        frame_packet_number = {16'd0, packet[15:0]};
         next_frame = {16'd0, packet[15:0]};
         expected_frame = {16'd0, packet[15:0]};
         for (int b = 0; b < 2; b++) begin
@@ -590,16 +596,26 @@ module eder_sre_tb;
     settle_waiting(capture_buffer, 1'b0);
   endfunction
 
+  // A start at the pins in the cycle after a FRAME packet's acceptance is claimed in the cycle in which
+  // capture sees the packet. It takes the old number, is judged against the packet's number, and the next
+  // start takes the packet's number.
   function automatic void start_frame();
     int free_buffer;
     logic [31:0] number;
-    if (clk_cycle - last_frame_packet_cycle < FRAME_PACKET_GUARD)
+    bit meets;
+    meets = meeting_allowed && clk_cycle == last_frame_packet_cycle + 1;
+    if (clk_cycle - last_frame_packet_cycle < FRAME_PACKET_GUARD && !meets)
       fail("bench: up chirp start within 16 cycles after a FRAME packet");
     last_up_start_cycle = clk_cycle;
     if (!synced) return;
 
-    number = next_frame;
-    next_frame = next_frame + 32'd1;
+    if (meets) begin
+      meetings++;
+      number = number_before_packet;
+    end else begin
+      number = next_frame;
+      next_frame = next_frame + 32'd1;
+    end
     frames_started++;
     free_buffer = -1;
     for (int b = 1; b >= 0; b--) begin
@@ -618,7 +634,7 @@ module eder_sre_tb;
       last_start_dropped = 1'b0;
       buffer_state[free_buffer] = BUF_FILLING;
       buffer_frame[free_buffer] = number;
-      buffer_orphan[free_buffer] = 1'b0;
+      buffer_orphan[free_buffer] = meets && !frame_kept(number, frame_packet_number);
       capture_buffer = free_buffer;
       capture_state = CAPTURE_UP;
       capture_beats = 1;
@@ -2446,15 +2462,96 @@ module eder_sre_tb;
     note($sformatf("FRAME %0d: frame %0d bound, frame %0d freed", renumbered, older + 32'd1, older));
   endtask
 
+  // The FRAME packet is accepted at the pins in cycle c and the up chirp's cap_start is there in cycle c+1,
+  // so capture claims a buffer for the frame in the cycle in which peak_in's frame_set reaches it. The
+  // interface forbids a FRAME packet within 16 cycles of an up start, so this tests the RTL's stated
+  // behaviour inside that window.
+  task automatic frame_meets_start(logic [31:0] number, int content);
+    int accepted;
+    int met;
+    while (!pk_ready) @(negedge clk);
+    accepted = pk_accepted;
+    met = meetings;
+    meeting_allowed = 1'b1;
+    pk_valid = 1'b1;
+    pk_data = with_junk({PK_FRAME, 13'd0, number[15:0]});
+    @(negedge clk);
+    pk_valid = 1'b0;
+    pk_data = random_word();
+    if (pk_accepted != accepted + 1) fail("bench: the FRAME packet was not taken at once");
+    send_frame_whole(content);
+    meeting_allowed = 1'b0;
+    if (meetings != met + 1) fail("bench: the up chirp start did not meet the FRAME packet");
+  endtask
+
+  // An up start of frame X meets a FRAME packet numbered X+8, so X is kept and its peak binds. The next
+  // frame takes the packet's number and binds its peak. Bit 4 of X is clear, so a distance taken from X
+  // with that bit set would read 16 less and orphan X.
+  task automatic renumber_meets_kept();
+    logic [31:0] met;
+    logic [31:0] renumbered;
+    logic [31:0] number;
+    int met_case;
+    int next_case;
+    power_up();
+    synchronize(16'(random_below(65000)) & ~16'h0010);
+    met_case = distinct_case(-1);
+    next_case = distinct_case(case_content(met_case));
+    met = next_frame;
+    renumbered = met + 32'd8;
+    frame_meets_start(renumbered, case_content(met_case));
+    cycles(1);
+    send_packet(peak_packet(met_case, met, 1'b1), met_case, INTENT_BOUND);
+    frame_then_peak(next_case, number);
+    if (number != renumbered) fail("bench: the frame after the meeting start is misnumbered in the model");
+    wait_all_checked();
+    note($sformatf("FRAME %0d met the start of frame %0d: frames %0d and %0d bound", renumbered, met, met,
+                   renumbered));
+  endtask
+
+  // An up start of frame X meets a FRAME packet numbered X, so X is an orphan and its peak is lost. The
+  // next start takes the packet's number, X again. The block must free the orphan's buffer, so that
+  // frames X and X+1 are captured back to back and bound.
+  task automatic renumber_meets_orphan();
+    logic [31:0] met;
+    logic [31:0] first;
+    int first_case;
+    int second_case;
+    power_up();
+    synchronize(16'(random_below(65000)));
+    first_case = distinct_case(-1);
+    second_case = distinct_case(case_content(first_case));
+    met = next_frame;
+    frame_meets_start(met, random_below(FRAME_COUNT));
+    cycles(1);
+    send_lost_peak(met[3:0], 1'b1);
+
+    wait_free_buffers(2);
+    first = next_frame;
+    if (first != met) fail("bench: the frame after the meeting start is misnumbered in the model");
+    send_frame_whole(case_content(first_case));
+    send_frame_whole(case_content(second_case));
+    cycles(1);
+    send_packet(peak_packet(first_case, first, 1'b1), first_case, INTENT_BOUND);
+    send_packet(peak_packet(second_case, first + 32'd1, 1'b1), second_case, INTENT_BOUND);
+    wait_all_checked();
+    note($sformatf("FRAME %0d met the start of frame %0d: frame %0d lost, frames %0d and %0d bound", met, met,
+                   met, first, first + 32'd1));
+  endtask
+
   task automatic test_renumber();
     string part;
     part = "all";
     void'($value$plusargs("part=%s", part));
-    watchdog_cycles = clk_cycle + lane_scaled(300000);
+    watchdog_cycles = clk_cycle + lane_scaled(420000);
     if (part == "all" || part == "jump") renumber_jump();
     if (part == "all" || part == "backward") renumber_backward();
     if (part == "all" || part == "behind") renumber_behind();
     if (part == "all" || part == "kept") renumber_kept();
+    if (part == "all" || part == "meets") begin
+      renumber_meets_kept();
+      renumber_meets_orphan();
+    end
   endtask
 
   task automatic run_test(string name);
