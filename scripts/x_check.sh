@@ -26,8 +26,10 @@ fi
 # Icarus does not take packed array parameters, which the RTL uses, so slang
 # elaborates the design and yosys writes it out as plain Verilog after proc
 # only. Each if and case becomes a multiplexer, which passes an unknown select
-# on instead of taking the else branch.
-yosys -q -l "$out_dir/elaborate.log" -p "read_slang --top eder_sre ${files[*]} \
+# on instead of taking the else branch. The RTL is read as synthesis reads it
+# (--compat=vcs), since peak_in uses job_count one block ahead of its
+# declaration, which a strict read rejects.
+yosys -q -l "$out_dir/elaborate.log" -p "read_slang --compat=vcs --top eder_sre ${files[*]} \
   tests/models/ICGx1_ASAP7_75t_L.v tests/models/fakeram_256x64.sv; \
   hierarchy -top eder_sre; proc; opt_clean; write_verilog -noattr $out_dir/eder_sre_rtl.v"
 
