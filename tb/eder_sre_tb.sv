@@ -2466,7 +2466,7 @@ module eder_sre_tb;
   // so capture claims a buffer for the frame in the cycle in which peak_in's frame_set reaches it. The
   // interface forbids a FRAME packet within 16 cycles of an up start, so this tests the RTL's stated
   // behaviour inside that window.
-  task automatic frame_meets_start(logic [31:0] number, int content);
+  task automatic frame_meets_start(logic [31:0] number, int content, int buffer);
     int accepted;
     int met;
     while (!pk_ready) @(negedge clk);
@@ -2482,26 +2482,49 @@ module eder_sre_tb;
     send_frame_whole(content);
     meeting_allowed = 1'b0;
     if (meetings != met + 1) fail("bench: the up chirp start did not meet the FRAME packet");
+    if (capture_buffer != buffer)
+      fail($sformatf("bench: the meeting start took buffer %0d, not buffer %0d", capture_buffer, buffer));
+  endtask
+
+  // Capture builds the start distance once per buffer. With buffer_held set, frame X-1 is captured first
+  // and waits in buffer 0 for its record, so the meeting start claims buffer 1.
+  task automatic hold_first_buffer(bit buffer_held, int content, output logic [31:0] held);
+    held = next_frame;
+    if (!buffer_held) return;
+    send_frame_whole(content);
+    if (buffer_state[0] != BUF_FULL || buffer_frame[0] != held)
+      fail($sformatf("bench: frame %0d is not waiting in buffer 0", held));
   endtask
 
   // An up start of frame X meets a FRAME packet numbered X+8, so X is kept and its peak binds. The next
   // frame takes the packet's number and binds its peak. Bit 4 of X is clear, so a distance taken from X
-  // with that bit set would read 16 less and orphan X.
-  task automatic renumber_meets_kept();
+  // with that bit set would read 16 less and orphan X. A held frame X-1 lies 9 below the packet and is
+  // orphaned, and the case ends with X's peak.
+  task automatic renumber_meets_kept(bit buffer_held);
+    logic [15:0] start;
+    logic [31:0] held;
     logic [31:0] met;
     logic [31:0] renumbered;
     logic [31:0] number;
     int met_case;
     int next_case;
     power_up();
-    synchronize(16'(random_below(65000)) & ~16'h0010);
+    start = 16'(32 + random_below(64960)) & ~16'h0010;
+    synchronize(start - 16'(buffer_held));
     met_case = distinct_case(-1);
     next_case = distinct_case(case_content(met_case));
+    hold_first_buffer(buffer_held, random_below(FRAME_COUNT), held);
     met = next_frame;
     renumbered = met + 32'd8;
-    frame_meets_start(renumbered, case_content(met_case));
+    frame_meets_start(renumbered, case_content(met_case), int'(buffer_held));
     cycles(1);
     send_packet(peak_packet(met_case, met, 1'b1), met_case, INTENT_BOUND);
+    if (buffer_held) begin
+      wait_all_checked();
+      note($sformatf("FRAME %0d met the start of frame %0d in buffer 1: frame %0d bound, frame %0d orphaned",
+                     renumbered, met, met, held));
+      return;
+    end
     frame_then_peak(next_case, number);
     if (number != renumbered) fail("bench: the frame after the meeting start is misnumbered in the model");
     wait_all_checked();
@@ -2511,8 +2534,10 @@ module eder_sre_tb;
 
   // An up start of frame X meets a FRAME packet numbered X, so X is an orphan and its peak is lost. The
   // next start takes the packet's number, X again. The block must free the orphan's buffer, so that
-  // frames X and X+1 are captured back to back and bound.
-  task automatic renumber_meets_orphan();
+  // frames X and X+1 are captured back to back and bound. A held frame X-1 is kept, and the case ends
+  // with its peak bound and X's lost.
+  task automatic renumber_meets_orphan(bit buffer_held);
+    logic [31:0] held;
     logic [31:0] met;
     logic [31:0] first;
     int first_case;
@@ -2521,9 +2546,18 @@ module eder_sre_tb;
     synchronize(16'(random_below(65000)));
     first_case = distinct_case(-1);
     second_case = distinct_case(case_content(first_case));
+    hold_first_buffer(buffer_held, case_content(second_case), held);
     met = next_frame;
-    frame_meets_start(met, random_below(FRAME_COUNT));
+    frame_meets_start(met, random_below(FRAME_COUNT), int'(buffer_held));
     cycles(1);
+    if (buffer_held) begin
+      send_packet(peak_packet(second_case, held, 1'b1), second_case, INTENT_BOUND);
+      send_lost_peak(met[3:0], 1'b1);
+      wait_all_checked();
+      note($sformatf("FRAME %0d met the start of frame %0d in buffer 1: frame %0d bound, frame %0d lost", met, met,
+                     held, met));
+      return;
+    end
     send_lost_peak(met[3:0], 1'b1);
 
     wait_free_buffers(2);
@@ -2543,14 +2577,16 @@ module eder_sre_tb;
     string part;
     part = "all";
     void'($value$plusargs("part=%s", part));
-    watchdog_cycles = clk_cycle + lane_scaled(420000);
+    watchdog_cycles = clk_cycle + lane_scaled(500000);
     if (part == "all" || part == "jump") renumber_jump();
     if (part == "all" || part == "backward") renumber_backward();
     if (part == "all" || part == "behind") renumber_behind();
     if (part == "all" || part == "kept") renumber_kept();
     if (part == "all" || part == "meets") begin
-      renumber_meets_kept();
-      renumber_meets_orphan();
+      renumber_meets_kept(1'b0);
+      renumber_meets_kept(1'b1);
+      renumber_meets_orphan(1'b0);
+      renumber_meets_orphan(1'b1);
     end
   endtask
 
