@@ -224,10 +224,11 @@ Findings from layout F
        seconds. Its hold swaps on data paths therefore acted on paths under
        0 ps, not 5 ps; the setup guard of those swaps reads the margin
        correctly.
-     - Open. The fix changes which cells the stage swaps, so it waits for the
-       next routed layout; layout F's figures come from the stage as it
-       stands, and the records "Post-route ECO" and "Layout F" say what the
-       counts mean.
+     - Fixed for layout G: the stage passes its margins in ps, so it counts
+       and swaps on paths under 5 ps (runs/layout_g.rst: 100 endpoints under
+       5 ps before its swaps, 84 after, none under 0 ps). Layout F's figures
+       came from the stage before the fix, and the records "Post-route ECO"
+       and "Layout F" say what their counts mean.
    * - A single pre-route hold margin cannot cover what routing takes away:
        on layout D the global route's hold slack stood 17 to 27 ps (median,
        by corner) above the extraction's at the endpoints that failed, while
@@ -276,8 +277,7 @@ Findings from the empty-record ECO (release 1.2)
      - The ECO's own repair step (``scripts/eco_repair.tcl``) gives
        ``find_timing_paths`` its margins in ps, the timer's unit, and was seen
        to count paths when its hold margin was raised (the record of the
-       ECO). Release 1.1's stage stays as it is, so that release 1.1 still
-       rebuilds byte for byte; its finding above stays open.
+       ECO). The flow's own stage was fixed for layout G (finding above).
    * - The router keeps its spacing to special shapes but not the LEF's
        20 nm corner spacing: release 1.2's layout has nine convex corners of
        rerouted nets 17 to 20 nm from held nets (sign-off routing check),
@@ -286,6 +286,34 @@ Findings from the empty-record ECO (release 1.2)
        converging, and obstructions over the held shapes involved left three
        corners at via stacks on pins in place (runs/eco_empty_orders.rst).
        Release 1.2 is not signed off; release 1.1 is.
+
+Findings from layout G
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Finding
+     - Answer
+   * - The global-route stage stopped on any non-empty congestion file. Layout
+       G's file listed two 2D edges one track over capacity that layer
+       assignment had resolved, while the router's own overflow was 0, and
+       the incremental routes after repair write no file, so their gate could
+       never fire.
+     - No global route of the flow allows congestion any more, so the
+       router's own verdict (GRT-0116) stops the stage on overflow.
+   * - The post-route ECO stage swapped cells by name, and a tree buffer's
+       name holds its net's divider and brackets
+       (``clkbuf_leaf_13_u_jacobi/g_a_column[2].gated_clk``), which the timer
+       read as hierarchy (STA-0125).
+     - The stage passes the timer's cell objects.
+   * - ``peak_in`` uses ``job_count`` one block ahead of its declaration.
+       Verilator and synthesis (slang with ``--compat=vcs``) accept it, and
+       the four-state reset check's strict read stopped on it.
+     - The check reads the RTL as synthesis does. The declaration moves at
+       the next RTL change, since moving it now would change the synthesis
+       input and so the whole layout.
 
 Findings on the record-order queue and buffer release
 -----------------------------------------------------

@@ -10,37 +10,26 @@ records are in the interface description, and the function is in the design
 plan.
 
 The block is signed off. Unless another run is named, the figures here come
-from the whole sign-off run of release 1.1: layout F after its base-layer ECO,
-``make signoff`` with the views and empty pending list of commit b5568be,
-which ended SIGNOFF PASS (the record "Layout F"). Layout F shares layout D's
-placement, clock tree and global route (the record "Routability of the
-Jacobi storage (layout D)"). Figures marked C come from
-layout C's whole run (the record "Timing repair before detailed routing
-(layout C)"). Figures that rest on the
-typical-only SRAM model are marked as estimates.
+from the whole sign-off run of release 1.3, layout G (the record "Layout G"),
+which ended SIGNOFF PASS. Figures marked C come from layout C's whole run (the
+record "Timing repair before detailed routing (layout C)"). Figures that rest
+on the typical-only SRAM model are marked as estimates.
 
-Release 1.2
------------
+Changes since release 1.1
+-------------------------
 
-Release 1.2 changes the empty record only: its bits [3:2] carry the up
-chirp's model order and [1:0] the down chirp's, where release 1.1 wrote
-zeros (interface description, Detection records). A fabric that reads the
-orders can tell which chirp found no return. One that ignores [15:0] of an
-empty record needs no change. The ports, their budgets, the record order and
-the throughput are those of release 1.1.
-
-Release 1.2's layout is release 1.1's with an ECO of 12 cells and 36
-rerouted nets inside the pairing unit (runs/eco_empty_orders.rst). Its
-outline, pins, clock tree and every other cell and wire are unchanged, and
-its LEF abstract is byte-equal to release 1.1's. Its Liberty models are
-kept apart in ``views/empty_orders/`` and differ from release 1.1's by
-0.586 um2 of cell area and by at most a few hundredths of a ps in the arcs.
-``make eco-handoff`` writes the whole set of release 1.2's hand-off views to
-``build/eco/empty_orders/handoff``. Release 1.2 is not signed off: nine
-corners of its rerouted wires are 17 to 20 nm from other nets' corners,
-against 20 nm (release note), so its GDS is not for tape-out until those are
-closed, while its abstract and timing models can already be used. The rest of these notes hold for both
-releases, with figures from release 1.1 unless release 1.2 is named.
+An empty record's bits [3:2] carry the up chirp's model order and [1:0] the
+down chirp's, where release 1.1 wrote zeros (interface description,
+Detection records). A fabric that reads the orders can tell which chirp
+found no return, and one that ignores [15:0] of an empty record needs no
+change. Peak input's record-order queue holds 32 entries, and the lost
+peaks of one dropped frame share one, so a stream with dropped frames keeps
+the sustained rate. A buffer that no record can close any more is freed by
+the block, so a FRAME packet that renumbers while frames are held no longer
+leaves both buffers held (interface description, Where requests meet). The
+ports, their budgets and the record order are those of release 1.1. The
+outline, the pins and the LEF abstract's shape are unchanged, while the
+placement, the clock tree and the wires are new.
 
 Outline and pins
 ----------------
@@ -130,7 +119,7 @@ The fabric clock can be stopped while ``det_valid`` is low. The block then fills
 the FIFO's 16-record array, pairing waits, and ``pk_ready`` falls once the peak
 queue's 4 entries or the record-order queue's 32 are taken.
 
-The skew of the port registers is 43.2 ps on ``clk`` and 3.1 ps on ``fabric_clk``
+The skew of the port registers is 26.5 ps on ``clk`` and 2.1 ps on ``fabric_clk``
 at SS, within 5% of each period (47.05 ps on ``clk``).
 
 Resets
@@ -303,12 +292,12 @@ more than half of the total.
 =====================  =========================================================
 Group                  Power
 =====================  =========================================================
-clock network          5.90 mW
-sequential cells       6.77 mW
-combinational cells    7.17 mW
+clock network          6.37 mW
+sequential cells       7.32 mW
+combinational cells    7.15 mW
 SRAMs                  25.22 mW, the assumed 3 mW for each of the eight and
                        1.22 mW of Liberty power (estimate)
-total                  45.07 mW (estimate)
+total                  46.07 mW (estimate)
 =====================  =========================================================
 
 The static drop is computed at that power with ideal supplies on the block's M9
@@ -318,9 +307,9 @@ of each rail.
 =====================  ============================================  ============
 Rail                   Static drop                                   Run
 =====================  ============================================  ============
-VDD                    1.27% (8.89 mV), estimate                     whole run
-VSS                    1.03% (7.24 mV), estimate                     whole run
-SRAM columns           0.87% at worst, estimate                      project
+VDD                    1.14% (7.97 mV), estimate                     whole run
+VSS                    1.01% (7.10 mV), estimate                     whole run
+SRAM columns           0.90% at worst, estimate                      project
                                                                      checks
 =====================  ============================================  ============
 
@@ -335,7 +324,7 @@ and the sign-off use at every corner. Both SDC files derate its cells by 10% in
 place of 5% to allow for this. Figures that rest on the macro's timing or power
 are therefore estimates: the slack of paths into and out of the SRAMs, the power
 and static drop above, and the SRAM arcs of the hand-off Liberty models. The
-worst setup and hold paths of release 1.1 do not pass through an SRAM.
+worst setup and hold paths of release 1.3 do not pass through an SRAM.
 
 Gate-level simulation of the block needs the project's model of the macro
 (``tests/models/fakeram_256x64.sv``), which overwrites the word on a write,
@@ -352,7 +341,7 @@ inversion of each chain.
 ============  ================  =================  =====================================
 Chains        Clock             Flops              Ports
 ============  ================  =================  =====================================
-0 to 14       ``clk``           842 or 843 each    ``scan_in[14:0]``, ``scan_out[14:0]``
+0 to 14       ``clk``           869 or 870 each    ``scan_in[14:0]``, ``scan_out[14:0]``
 15            ``fabric_clk``    86                 ``scan_in[15]``, ``scan_out[15]``
 ============  ================  =================  =====================================
 
@@ -371,7 +360,7 @@ bypasses each ``reset_sync``, which is left out of the chains, and the
 chain crosses between the clock trees, and no chain ends on a synchronizer's first
 stage. The shift SDC gives both clocks the same 10 ns waveform, so the tester
 drives them in phase in shift, as the scan shift simulation does. Loading or
-unloading the longest chain takes 843 shift cycles, which is 8.43 us at 100 MHz.
+unloading the longest chain takes 870 shift cycles, which is 8.70 us at 100 MHz.
 
 The chain lengths are those of the release run's project checks. The scan shift
 simulation in the same checks passed on all 16 chains of the final netlist, with
@@ -382,24 +371,24 @@ capture simulation has been run, and no test patterns have been generated.
 leaves hold unchecked from ``fabric_clk`` into the first stage of the read-pointer
 synchronizer (``u_det_fifo/u_read_sync/meta*``) and from ``fabric_rst_n`` into
 ``u_fabric_reset_2ff_clk/meta*``. The ``clk`` tree's insertion delay is far longer
-than the ``fabric_clk`` tree's (277 ps against 54 ps at FF in the record "First
-clock tree and global route"), so a capture pulse on both clocks would race those
+than the ``fabric_clk`` tree's (257 ps against 45 ps of mean clock arrival at
+FF in release 1.3's sign-off run), so a capture pulse on both clocks would race those
 paths.
 
 Open
 ----
 
-Nothing is open in the sign-off: release 1.1's whole run ends SIGNOFF PASS
-and ``signoff/pending`` is empty. Setup is met at every corner (SS +25.3 ps)
-and hold in both modes at every corner, with 0.2 ps to spare at FF, so the
+Nothing is open in the sign-off: release 1.3's whole run ends SIGNOFF PASS
+and ``signoff/pending`` is empty. Setup is met at every corner (SS +33.7 ps)
+and hold in both modes at every corner, with 0.5 ps to spare at FF, so the
 top's own hold margin at the block's ports and its clock uncertainty apply
 in full. ``scan_en`` is timed in the shift mode from its port with a 0 ns
 minimum input delay and a 4 ns input budget, and meets both.
 
-One ``make signoff`` from a clean checkout of commit 875d347 rebuilt this
-layout and ended SIGNOFF PASS in 4 h 06 min (release note, The sign-off
-run). What the project has not done is listed in the release note (What is
-open); among it, figures that rest on the SRAM model are estimates.
+Release 1.3 has not yet been rebuilt by ``make signoff`` from a clean
+checkout, as release 1.1 was (commit 875d347, SIGNOFF PASS in 4 h 06 min).
+What else is open is listed in the README; among it, figures that rest on
+the SRAM model are estimates.
 
 Release 1.0 (layout D) ended SIGNOFF OPEN on hold (-8.2 ps at FF, -51.8 ps
 at SE pins in the shift mode), three slew pins and one clock pin; its views
@@ -443,8 +432,7 @@ The LEF abstract and both Liberty models are also kept in the repository, in
 views`` copies them there from the flow's final views, and the sign-off's
 rebuilt check holds each committed copy equal to the one that the flow builds.
 ``make signoff`` builds the abstract and both Liberty models before the
-sign-off run. The copies now in ``views/`` come from layout F after its
-base-layer ECO.
+sign-off run. The copies now in ``views/`` come from layout G.
 
 Two checks compare the committed views with the final layout, and neither
 rebuilds anything:
@@ -461,16 +449,16 @@ Target             Compares                                                    T
                    and labels (KLayout)
 =================  ==========================================================  =========
 
-Both ran in release 1.1's ``make signoff`` on its final database, GDS and
+Both ran in release 1.3's ``make signoff`` on its final database, GDS and
 hand-off SPEF:
 
 =================  ==============================================================
-Check              Release 1.1
+Check              Release 1.3
 =================  ==============================================================
 Liberty, SS        237 setup and 234 hold figures equal, clock to output at the
-                   82 outputs within 0.10 ps
+                   82 outputs within 0.11 ps
 Liberty, FF        237 setup and 234 hold figures equal, clock to output within
-                   0.14 ps
+                   0.11 ps
 LEF against GDS    outline equal, nothing of the block in the notch, 207 pins
                    with 226 shapes equal
 =================  ==============================================================
@@ -484,5 +472,5 @@ up the left edge in one copy of the abstract and makes SIZE 0.864 um taller in
 another, and the check failed both; the probes were not run again on the
 release.
 
-These views come from the signed-off layout F. The SRAM arcs rest on a
+These views come from the signed-off layout G. The SRAM arcs rest on a
 typical-only model, so treat those figures as estimates.

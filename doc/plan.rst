@@ -531,21 +531,21 @@ The worst loops are the angle unit's double micro-rotation (two variable shifts,
 three-input add and the sign) and the lane's micro-rotation with its direction bit.
 Both must close at 941 ps with no exception, which needs prefix adders.
 
-Measured at SS on release 1.1 (layout F after its base-layer ECO), with
-propagated clocks and the sign-off's extracted parasitics (the project checks
-of layout F's whole sign-off run; release 1.0 on layout D gave 109.4 ps at
-worst for the angle units and 170.1 ps for the lanes), each loop's worst path
-is a shift, an add or subtract and the sign decision, and all of them close:
+Measured at SS on release 1.3 (layout G), with propagated clocks and the
+sign-off's extracted parasitics (the project checks of layout G's whole
+sign-off run; release 1.1 on layout F gave 109.7 ps at worst for the angle
+units and 173.4 ps for the lanes), each loop's worst path is a shift, an add
+or subtract and the sign decision, and all of them close:
 
 ==========  =====  ==========  ==========  =====  ==========
 Unit        Depth  Slack (ps)  Unit        Depth  Slack (ps)
 ==========  =====  ==========  ==========  =====  ==========
-angle 0     19     124.2       lane 0      16     204.7
-angle 1     17     116.0       lane 1      16     194.1
-angle 2     18     114.4       lane 2      17     173.4
-angle 3     18     109.7       lane 3      16     190.8
-\-          \-     \-          lane 4      16     186.7
-\-          \-     \-          lane 5      15     203.5
+angle 0     19     112.8       lane 0      16     202.8
+angle 1     17     103.7       lane 1      15     205.7
+angle 2     17     112.5       lane 2      16     197.8
+angle 3     18     120.3       lane 3      16     193.8
+\-          \-     \-          lane 4      15     192.7
+\-          \-     \-          lane 5      16     206.8
 ==========  =====  ==========  ==========  =====  ==========
 
 Floorplan

@@ -1,79 +1,77 @@
-Eder-SRE release 1.2
+Eder-SRE release 1.3
 ====================
 
-Release 1.2 is release 1.1 with one functional ECO: an empty record (kind 1)
-now carries the model order of the up chirp in [3:2] and of the down chirp in
-[1:0] (interface description, Detection records). Nothing else in the
-function, the ports, the port budgets or the throughput changes. The ECO was
-made on release 1.1's routed layout: 12 cells were added, 8 removed, no
-start cell moved, and only the 36 nets whose pins changed were routed again
-(runs/eco_empty_orders.rst).
+Release 1.3 is layout G, laid out from synthesis on the RTL that carries two
+changes since release 1.1. An empty record (kind 1) gives the model order of
+the up chirp in [3:2] and of the down chirp in [1:0] (interface
+description, Detection records). Peak input keeps a 32-entry record-order
+queue in which the lost peaks of one dropped frame share one entry, and the
+block frees a buffer that no record can close any more, after a FRAME
+packet that renumbers or when the expected frame has moved more than 8
+past it (design plan, Peak input and configuration; design review, Findings
+on the record-order queue and buffer release). The ports, the port budgets
+and the throughput in a stream without drops are those of release 1.1.
+**The block is signed off.**
+
+Release 1.3
+-----------
+
+The whole sign-off run of release 1.3 (``make signoff SIGNOFF_JOBS=12
+THREADS=8`` on commit 8b4b953, on the build folder in which every stage
+had been made from the scripts of commit 2b479ad) ended:
+
+    SIGNOFF PASS eder_sre: 29 passed; not applicable: frozen, antenna,
+    levels, faults, record
+
+and the project's checks and the views' checks passed on the same layout
+(runs/layout_g.rst; summary lines in runs/layout_g_signoff.txt).
+``signoff/pending`` is empty.
+
+=====================  =======================================================
+Deliverable            Figure (release 1.3's sign-off run unless named)
+=====================  =======================================================
+Cycles per detection   27,476 at six lanes, 164,856 lane cycles against the
+                       goal of 192,000; with 7 or 27 frames dropped between
+                       two bound peaks the second follows the first by
+                       27,454 cycles (bench run ``lost_stream``)
+Power at the workload  46.07 mW at TT in ``func`` (clock 6.37, sequential
+                       7.32, combinational 7.15, SRAMs 25.22 mW, mostly the
+                       assumed 3 mW each; an estimate)
+Static drop            VDD 1.14%, VSS 1.01%; SRAM columns 0.90% at worst
+                       (project checks); estimates
+Loop paths             10 loops, worst +103.7 ps at SS on the sign-off's
+                       parasitics, no exception (project checks)
+Setup                  met at every corner, SS +33.7 ps
+Hold                   met at every corner in both modes: FF +0.5 ps, TT
+                       +3.1 ps, SS +8.5 ps
+Slew, capacitance,     met: slew 297.2 ps at worst against 320 ps, 15.5 fF
+clock-pin slew         against 23.04 fF, clock pins 30.4 ps at TT against
+                       60 ps
+Routing, DRC, LVS      pass (0 router violations; DRC deck 258 rules; LVS by
+                       tracing metal and vias to the cells' pins)
+Project checks         utilization 58.4% of the L core, SLVT 22.9% of 131,338
+                       cells, 16 chains (869 to 870 ``clk`` flops, 86
+                       ``fabric_clk``), scan shift through all 16, no control
+                       output unknown after reset, notch empty and
+                       obstructed, pins on their edges
+Views                  Liberty within 0.11 ps of the layout at SS and FF;
+                       LEF outline, cover and 207 pins equal to the GDS
+=====================  =======================================================
+
+Not done for release 1.3: ``make signoff`` from a clean checkout, and
+``signoff run --release``. What else is open is listed in the README.
 
 Release 1.2
 -----------
 
-Release 1.1's sources, flow and views stay on main as they were, so that
-``make signoff`` still rebuilds release 1.1 byte for byte. The ECO is kept
-beside them:
-
-==========================  ====================================================
-Item                        Where
-==========================  ====================================================
-Patches                     ``eco/empty_orders/``: RTL, model, bench and cases,
-                            applied to a copy in ``build/eco/empty_orders/src``
-                            by ``eco/apply.sh`` (``make eco-sources``)
-ECO stages                  ``eco/eco.mk``: synthesis of the patched copy, the
-                            changed cones (``scripts/eco_cone.py``), netlist
-                            edit and placement (``scripts/eco_apply.py``),
-                            routing of the changed nets
-                            (``scripts/eco_route.py``, ``scripts/eco_splice.py``),
-                            repair (``scripts/eco_repair.tcl``), final views
-Sign-off configuration      ``signoff/eder_sre_empty_orders.toml``, with the same
-                            locked limits, a ``[frozen]`` table against release
-                            1.1's final database and goals on the ECO's size
-Generated views             ``views/empty_orders/``: the LEF abstract and both
-                            Liberty models of the patched layout (``make
-                            eco-views``), held equal to their rebuild
-==========================  ====================================================
-
-**Release 1.2 is not signed off.** Its configuration's whole sign-off run
-ends SIGNOFF OPEN, 28 passed (runs/eco_empty_orders_signoff_2.txt): every check passes but
-routing, with nine convex corners of rerouted nets 17 to 20 nm from held
-nets' corners against the LEF's 20 nm, and drc, where three of those M3
-corners break M3.S.6. Both stand in signoff/pending with their cause. The
-ECO routes its 36 nets with every other net held as special shapes, and the
-router does not keep the corner spacing against those; growing the held
-shapes and blocking the corners that were found were tried and did not
-close them (runs/eco_empty_orders.rst). Release 1.1 therefore stays the
-signed-off release.
-
-=======================  ======================================================
-Item                     Release 1.2 (ECO sign-off run unless named)
-=======================  ======================================================
-Frozen                   ports, pins, pin order, outline, clock tree and
-                         placement unchanged against release 1.1's final
-                         database; the 8 removed cells excepted
-Size of the ECO          12 cells added, 8 removed, none moved, 40 nets
-                         rerouted (36 routed, 4 removed), each within its goal
-Other nets               127,222 nets and both supply nets keep their pins and
-                         wires (``make eco-wires``)
-Function                 bench with the five directed empty records, mutants,
-                         coverage, gatesim, equiv and rtl pass; 27,476 cycles
-                         per detection, as in release 1.1
-Timing                   SS setup +25.3 ps and hold +0.2 ps at worst, on
-                         release 1.1's paths; at the 1,002 endpoints the ECO's
-                         nets reach, FF hold went from +9.4 to +11.7 ps
-                         (``make eco-timing``)
-Routing, DRC             open: 9 corner spacings, 3 M3.S.6
-Project, views checks    pass; the view probes fail on broken copies of the
-                         ECO's views, as they must
-=======================  ======================================================
-
-The ECO's hand-off views come from ``make eco-handoff``. Its LEF abstract is
-byte-equal to release 1.1's, and its Liberty models differ by 0.586 um2 of
-area and at most 0.015 ps in any arc. Not done for release 1.2: ``make
-signoff`` from a clean checkout, which now runs release 1.1 and then the ECO
-(about five hours), and ``signoff run --release`` on its configuration.
+Release 1.2 was release 1.1 with the empty-record change made as an ECO on
+layout F's routed database (runs/eco_empty_orders.rst). Its whole sign-off
+run ended SIGNOFF OPEN on nine corner spacings between the ECO's rerouted
+nets and the nets that it held fixed (three of them M3.S.6 errors in the
+deck), and it was never signed off. Release 1.3 carries the same change from
+synthesis. The ECO's patches, stages and sign-off configuration
+(``eco/``, ``scripts/eco_*``, ``signoff/eder_sre_empty_orders.toml``) are
+kept outside the build and CI, and run at commit f6cdb13.
 
 Release 1.1
 -----------

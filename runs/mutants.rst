@@ -32,3 +32,27 @@ change nothing that the specification defines at the ports.
 After the new case the draw catches 28 of 3   0 and 17 of 20 (654 s), and the
 survivors are the five listed as equivalent   . The proof for the order queue was
 run once on a scratch copy and is not part    of the repository's checks.
+
+Draw on release 1.3's RTL
+-------------------------
+
+The RTL of layout G (the 32-entry order queue and the block's own buffer
+release) draws two new mutants, both in capture's start distance of buffer 1,
+which judges an up start that meets a FRAME packet. The first whole run of
+layout G (commit 1d97758) caught 26 of 30 and 18 of 20:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Survivor
+     - Answer
+   * - capture, buffer 1, ``next_frame`` bit 4 stuck at 1 in the start distance
+     - The ``renumber`` run's meeting starts (FRAME M = X + 8 keeps X, M = X orphans it) now also run with buffer 0 held, so that the start claims buffer 1. Caught: X's peak comes back lost instead of bound.
+   * - capture, buffer 1, bit 2 of the start distance stuck at 1
+     - Same cases. Caught in both: X is orphaned at M = X + 8, and kept at M = X.
+
+The second whole run (commit 8b4b953) caught 28 of 30 and 18 of 20, and the
+survivors are the four answered above as equivalent (order_freq's ``held``,
+the SRAM 1 read in test mode, SRAM 6 enabled every cycle, angle unit 3's
+bit register).

@@ -25,9 +25,18 @@ clean checkout (875d347)           whole sign-off run, PASS     +25.3 ps    met 
 clean checkout, release bars       --release run, PASS          +25.3 ps    met         0          +0.2 ps     0                  0            16,991 um2 cells
 ECO trial, whole-block route       stopped in detailed route    \-          \-          \-         \-          \-                 \- *         \-
 ECO trial, stock legalizer         stopped in ECO route step    \-          \-          \-         \-          0                  18 *         \-
-release 1.2 ECO, first run        whole sign-off run, FAIL     +25.3 ps    met         0          +0.2 ps     0                  3 *          16,991 um2 cells
+release 1.2 ECO, first run         whole sign-off run, FAIL     +25.3 ps    met         0          +0.2 ps     0                  3 *          16,991 um2 cells
 release 1.2 ECO, second run        whole sign-off run, OPEN     +25.3 ps    met         0          +0.2 ps     0                  3 *          16,991 um2 cells
+layout G, first global route       stopped at overflow gate     \-          \-          \-         \-          0                  \-           22,539 um2
+layout G, first ECO stage          stopped in the ECO stage     +33.7 ps *  met         0          -3.2 ps *   0                  0 *          \-
+release 1.3 (layout G)             whole sign-off run, PASS     +33.7 ps    met         0          +0.5 ps     0                  0            17,544 um2 cells
 =================================  ===========================  ==========  ==========  =========  ==========  =================  ===========  =================
+
+The three layout G rows are recorded in runs/layout_g.rst. Its first ECO
+stage's timing figures are the stage's check on the sign-off's extraction,
+and its DRC column is the router's count; the layout G area is the placed
+area with the SRAMs at its first start, and the sign-off's cell area at the
+release run.
 
 The four ECO rows are recorded in runs/eco_empty_orders.rst. The whole-block
 trial was stopped at 20% of the router's first iteration, at 33 GB, and the
