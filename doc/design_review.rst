@@ -344,5 +344,5 @@ first two changed the plan (Peak input and configuration).
    * - Q-3
      - In a stream of 400 whole frames, each with one flagged peak, the 32-entry queue stayed full for most of the run and ``pk_ready`` was low against a waiting record, because the queue keeps every entry from the oldest peak not yet written, about two detections back.
      - low
-     - None. The rate holds (27,452 to 27,455 cycles a detection, against 29,444 to 29,528 before Q-1's fix), because a bound peak needs only about 29 entries once the oldest peak has been written. The plan states the fill and the reason.
-     - A stream run of 400 frames made outside the testbench, once. It is not part of the bench, whose runs must stay short.
+     - None, because the budget is met. With one flagged peak a frame the rate holds (27,452 to 27,455 cycles a detection, against 29,444 to 29,528 before Q-1's fix), because a bound peak needs only about 29 entries once the oldest peak has been written. With two flagged peaks a frame 52 to 55 frames are dropped between two captured frames, and a bound peak needs about 56 entries, so the first peak of each captured frame waits until the previous frame's last peak has been written and the solver idles about 2,200 to 2,400 cycles once a frame: 28,557 to 28,654 cycles a detection at six lanes, against a budget of 32,000. The plan states the fill, both cases and their figures.
+     - A stream run of 400 frames with one flagged peak each, made outside the testbench, once, and the stream runs with two and three flagged peaks a frame (record "Streams with several flagged peaks a frame"). Neither is part of the bench, whose runs must stay short.

@@ -23,10 +23,13 @@ down chirp's, where release 1.1 wrote zeros (interface description,
 Detection records). A fabric that reads the orders can tell which chirp
 found no return, and one that ignores [15:0] of an empty record needs no
 change. Peak input's record-order queue holds 32 entries, and the lost
-peaks of one dropped frame share one, so a stream with dropped frames keeps
-the sustained rate. A buffer that no record can close any more is freed by
-the block, so a FRAME packet that renumbers while frames are held no longer
-leaves both buffers held (interface description, Where requests meet). The
+peaks of one dropped frame share one, so a stream with one flagged peak a
+frame keeps the sustained rate. With two flagged peaks in every frame the
+solver idles 2,200 to 2,400 cycles once a frame, 28,557 to 28,654 cycles a
+detection at six lanes, within 32,000 (design plan, Peak input and configuration). A
+buffer that no record can close any more is freed by the block, also after
+a FRAME packet that renumbers while frames are held (interface
+description, Where requests meet). The
 ports, their budgets and the record order are those of release 1.1. The
 outline, the pins and the LEF abstract's shape are unchanged, while the
 placement, the clock tree and the wires are new.

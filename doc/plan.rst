@@ -50,8 +50,10 @@ det_fifo      16 records, Gray pointers into ``fabric_clk``              1 recor
 The front end (mixer and covariance) works one chirp ahead of the solver, and
 ``order_freq`` one chirp behind it. The solver takes its matrix from the staging
 register in ``covariance`` and hands its result to a register in ``order_freq``, so
-in a sustained stream the solver alone sets the rate: one detection (two chirps)
-every 20,734 cycles at eight lanes.
+in a sustained stream with one flagged peak a frame the solver alone sets the rate:
+one detection (two chirps) every 20,734 cycles at eight lanes. With several flagged
+peaks a frame the solver idles once a frame (Peak input and configuration, the
+paragraph on the queue's depth).
 
 Number formats
 --------------
@@ -176,13 +178,29 @@ The depth follows from the sustained stream. At six lanes a detection takes
 27,456 cycles, so about 27 frames of 1,024 cycles arrive while the solver works on
 one peak, and they are dropped while both buffers are held. In such a stream the
 queue does fill, because it keeps every entry from the oldest peak not yet written,
-about two detections back, and ``pk_ready`` then falls. Once that oldest peak has
-been written, the next peak, a lost entry for each frame dropped after it and the
-bound peak after that take about 29 of the 32 entries, so that bound peak is
-accepted then and reaches the mixer before the solver needs it. The sustained rate
-therefore holds whatever number of lost peaks lies between two bound peaks. The
-testbench's ``lost_stream`` run checks this with 7 and with 27 dropped frames
-between two bound peaks.
+about two detections back, and ``pk_ready`` then falls. With one flagged peak a
+frame the rate holds: once that oldest peak has been written, the next peak, a lost
+entry for each frame dropped after it and the bound peak after that take about 29
+of the 32 entries, so that bound peak is accepted then and reaches the mixer before
+the solver needs it. The testbench's ``lost_stream`` run checks this with 7 and
+with 27 dropped frames between two bound peaks.
+
+With P flagged peaks in every frame, a buffer holds its frame for P detections, so
+about P times as many frames are dropped between two captured frames (52 to 55 at
+six lanes with two peaks), each with one lost entry. Once those entries and the
+peaks not yet written exceed 32, the first peak of each captured frame is accepted
+only when the previous frame's last peak has been written, and the solver then
+idles once a frame while the new peak's up chirp is mixed and built: about 2,200
+cycles, or 2,400 when the previous peak gives two records. In a stream of frames
+with two flagged peaks each, a detection takes 28,557 to 28,654 cycles at six lanes
+and 25,178 to 25,214 at seven, and with three peaks a frame at twelve lanes 14,706
+to 14,767, each within 192,000 / ``LANES``. The gap at a change of frame is the
+table's figure plus that idle time: 29,645 to 29,858 cycles at six lanes with two
+peaks, and 16,090 to 16,382 at twelve lanes with three, which is over 16,000 for
+that one pair of detections while the mean stays within it. One flagged peak a
+frame at every lane count, and two at twelve lanes, keep the table's figure (Jacobi
+eigensolver). These figures come from stream runs made outside the testbench
+(record "Streams with several flagged peaks a frame").
 
 ``pk_ready`` is low while the peak queue is full or all 32 order entries are taken,
 while the next record's frame is FILLING, while the compute side is in reset, in the

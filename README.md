@@ -17,14 +17,16 @@ The design is described in [doc/plan.rst](doc/plan.rst), the ports and records i
 
 ## Status
 
-**The block is signed off.** Release 1.3 (doc/release.rst) is layout G, made
-from synthesis on the RTL that now carries the empty record's model orders
-([3:2] up, [1:0] down) and two peak-input mends: a 32-entry record-order
-queue in which a dropped frame's lost peaks share one entry, so lost peaks
-no longer hold back the next bound peak, and buffers that no record can
-close any more (after a renumbering FRAME packet, or left more than 8
-frames behind) are freed by the block (design review, Findings on the
-record-order queue and buffer release). Its whole sign-off run ends
+**The block is signed off.** Release 1.3 (doc/release.rst) is layout G. Its
+RTL gives an empty record's model orders ([3:2] up, [1:0] down), keeps a
+32-entry record-order queue in which the lost peaks of one dropped frame
+share one entry, so a stream with one flagged peak a frame keeps the
+sustained rate, and frees a buffer that no record can close any more
+(after a renumbering FRAME packet, or left more than 8 frames behind)
+(design review, Findings on the record-order queue and buffer release).
+With two flagged peaks in every frame the solver idles 2,200 to 2,400
+cycles once a frame, 28,557 to 28,654 cycles a detection at six lanes against
+the budget of 32,000 (design plan, Peak input and configuration). Its whole sign-off run ends
 **SIGNOFF PASS**: 29 checks passed, and frozen, antenna, levels, faults and
 record had nothing to judge, each with its reason. signoff/pending is empty.
 The project's checks and the views' checks pass on the same layout.
@@ -43,7 +45,7 @@ check, which could not read the RTL (see Open).
 | Target (specification) | Measured | Run |
 |---|---|---|
 | Verdict | SIGNOFF PASS: 29 checks pass, 5 have nothing to judge | sign-off run |
-| Throughput: lanes x cycles per detection at most 192,000 | 6 x 27,476 = 164,856; with 7 or 27 frames dropped between two bound peaks the next one follows in 27,454 cycles (two solver chirps: 27,568) | sign-off run: bench and goal; bench run `lost_stream` |
+| Throughput: lanes x cycles per detection at most 192,000 | 6 x 27,476 = 164,856; with 7 or 27 frames dropped between two bound peaks the next one follows in 27,454 cycles (two solver chirps: 27,568); with two flagged peaks in every frame 28,557 to 28,654 a detection (stream runs outside the bench) | sign-off run: bench and goal; bench run `lost_stream`; runs/several_peaks.rst |
 | `clk` 941 ps at SS | met, worst +33.7 ps (extracted, 5% OCV); 46 clock-gate enables met, worst +72.2 ps | sign-off run: slack; ECO stage |
 | `fabric_clk` 1,876 ps at SS | met | sign-off run: slack |
 | Hold met at every corner | met in both modes: FF +0.5 ps, TT +3.1 ps, SS +8.5 ps | sign-off run: slack |
@@ -72,7 +74,12 @@ check, which could not read the RTL (see Open).
   synthesis (slang with `--compat=vcs`) accept it and a strict slang read
   rejects it, so the four-state reset check now reads the RTL with the same
   option as synthesis. Moving the declaration changes the synthesis input and
-  so the whole layout; it waits for the next RTL change.
+  so the whole layout: a scratch synthesis with it moved gave a netlist that
+  differs in more than source lines, so the layout would be new. It waits for
+  the next RTL change, together with peak_in's comment on the record-order
+  queue's depth, which leaves out that the depth covers a stream with one
+  flagged peak a frame (design plan, Peak input and configuration, states
+  both cases).
 - Hold at FF is met by 0.5 ps at worst, on the sign-off's extraction.
 - The detailed router peaked at 46,577 MB on ten threads. During its second
   iteration free memory fell to about 1 GB, and a 16 GB swap file was
