@@ -435,7 +435,7 @@ The LEF abstract and both Liberty models are also kept in the repository, in
 views`` copies them there from the flow's final views, and the sign-off's
 rebuilt check holds each committed copy equal to the one that the flow builds.
 ``make signoff`` builds the abstract and both Liberty models before the
-sign-off run. The copies now in ``views/`` come from layout G.
+sign-off run. The copies in ``views/`` come from layout G.
 
 Two checks compare the committed views with the final layout, and neither
 rebuilds anything:

@@ -72,7 +72,7 @@ check, which could not read the RTL (see Open).
   run --release` has not run on it.
 - `peak_in` uses `job_count` one block ahead of its declaration. Verilator and
   synthesis (slang with `--compat=vcs`) accept it and a strict slang read
-  rejects it, so the four-state reset check now reads the RTL with the same
+  rejects it, so the four-state reset check reads the RTL with the same
   option as synthesis. Moving the declaration changes the synthesis input and
   so the whole layout: a scratch synthesis with it moved gave a netlist that
   differs in more than source lines, so the layout would be new. It waits for
