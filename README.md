@@ -68,8 +68,9 @@ check, which could not read the RTL (see Open).
 
 ### Open
 
-- No `make signoff` from a clean checkout has run on release 1.3, and `signoff
-  run --release` has not run on it.
+- No `make signoff` from a clean checkout has run on release 1.3. `signoff run
+  --release` has run on it, in the build folder of the whole run, and ended
+  SIGNOFF PASS with 30 checks passed (runs/layout_g_release.txt).
 - `peak_in` uses `job_count` one block ahead of its declaration. Verilator and
   synthesis (slang with `--compat=vcs`) accept it and a strict slang read
   rejects it, so the four-state reset check reads the RTL with the same
