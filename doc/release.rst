@@ -33,7 +33,9 @@ Deliverable            Figure (release 1.3's sign-off run unless named)
 Cycles per detection   27,476 at six lanes, 164,856 lane cycles against the
                        goal of 192,000; with 7 or 27 frames dropped between
                        two bound peaks the second follows the first by
-                       27,454 cycles (bench run ``lost_stream``)
+                       27,454 cycles (bench run ``lost_stream``); with
+                       two flagged peaks in every frame 28,557 to 28,654
+                       cycles a detection (runs/several_peaks.rst)
 Power at the workload  46.07 mW at TT in ``func`` (clock 6.37, sequential
                        7.32, combinational 7.15, SRAMs 25.22 mW, mostly the
                        assumed 3 mW each; an estimate)
@@ -58,8 +60,9 @@ Views                  Liberty within 0.11 ps of the layout at SS and FF;
                        LEF outline, cover and 207 pins equal to the GDS
 =====================  =======================================================
 
-Not done for release 1.3: ``make signoff`` from a clean checkout, and
-``signoff run --release``. What else is open is listed in the README.
+``signoff run --release`` on the same build, at commit 520cdf4, ended
+SIGNOFF PASS with 30 checks passed (runs/layout_g_release.txt). Not done
+for release 1.3: ``make signoff`` from a clean checkout. What else is open is listed in the README.
 
 Release 1.2
 -----------
