@@ -61,8 +61,13 @@ Views                  Liberty within 0.11 ps of the layout at SS and FF;
 =====================  =======================================================
 
 ``signoff run --release`` on the same build, at commit 520cdf4, ended
-SIGNOFF PASS with 30 checks passed (runs/layout_g_release.txt). Not done
-for release 1.3: ``make signoff`` from a clean checkout. What else is open is listed in the README.
+SIGNOFF PASS with 30 checks passed (runs/layout_g_release.txt).
+``make signoff`` from a clean checkout of commit 520cdf4 made another
+layout, which differs from layout G from one cell's orientation at
+placement on. It met every target (setup SS +22.5 ps, hold FF +0.045 ps)
+and failed only the rebuilt check, since its Liberty models differ from
+the committed ones by up to 30 ps at the capture ports
+(runs/clean_checkout_g.rst). Release 1.3 is layout G and its views. What else is open is listed in the README.
 
 Release 1.2
 -----------

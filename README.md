@@ -21,26 +21,30 @@ The design is described in [doc/plan.rst](doc/plan.rst), the ports and records i
 RTL gives an empty record's model orders ([3:2] up, [1:0] down), keeps a
 32-entry record-order queue in which the lost peaks of one dropped frame
 share one entry, so a stream with one flagged peak a frame keeps the
-sustained rate, and frees a buffer that no record can close any more
-(after a renumbering FRAME packet, or left more than 8 frames behind)
-(design review, Findings on the record-order queue and buffer release).
-With two flagged peaks in every frame the solver idles 2,200 to 2,400
-cycles once a frame, 28,557 to 28,654 cycles a detection at six lanes against
-the budget of 32,000 (design plan, Peak input and configuration). Its whole sign-off run ends
-**SIGNOFF PASS**: 29 checks passed, and frozen, antenna, levels, faults and
-record had nothing to judge, each with its reason. signoff/pending is empty.
-The project's checks and the views' checks pass on the same layout.
+sustained rate, and frees a buffer that no record can close any more (after
+a renumbering FRAME packet, or left more than 8 frames behind) (design
+review, Findings on the record-order queue and buffer release). With two
+flagged peaks in every frame the solver idles 2,200 to 2,400 cycles once a
+frame, 28,557 to 28,654 cycles a detection at six lanes against the budget
+of 32,000 (design plan, Peak input and configuration). Layout G's whole
+sign-off run ends **SIGNOFF PASS**: 29 checks passed, and frozen, antenna,
+levels, faults and record had nothing to judge, each with its reason.
+signoff/pending is empty. The project's checks and the views' checks pass on
+the same layout.
 
 The figures below come from `make signoff SIGNOFF_JOBS=12 THREADS=8` on
 commit 8b4b953, in the build folder where every stage had been made from
 the scripts of commit 2b479ad (runs/layout_g.rst, summary lines in
-runs/layout_g_signoff.txt). That run started from up-to-date stages, so it
-did not itself rebuild the layout; no `make signoff` from a clean checkout
-has run on release 1.3. The target took 48 min 37 s and exited with status
-0. The first whole run of this layout (commit 1d97758) also ended SIGNOFF
-PASS with the same timing and layout figures, with two more mutants
-surviving, and its project checks failed only in the four-state reset
-check, which could not read the RTL (see Open).
+runs/layout_g_signoff.txt); the target exited with status 0. `signoff run
+--release` on the same build ended SIGNOFF PASS with 30 checks passed
+(runs/layout_g_release.txt).
+
+`make signoff` from a clean checkout of commit 520cdf4 does not rebuild
+layout G (runs/clean_checkout_g.rst). One cell's orientation at placement
+differs, and the layout differs from there on. That layout met every
+target in its own whole run (setup SS +22.5 ps, hold FF +0.045 ps), and
+the run ended SIGNOFF FAIL on the rebuilt check alone, since its Liberty
+models differ from the committed ones by up to 30 ps at the capture ports.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -68,9 +72,14 @@ check, which could not read the RTL (see Open).
 
 ### Open
 
-- No `make signoff` from a clean checkout has run on release 1.3. `signoff run
-  --release` has run on it, in the build folder of the whole run, and ended
-  SIGNOFF PASS with 30 checks passed (runs/layout_g_release.txt).
+- `make signoff` from a clean checkout makes a layout that is not layout G
+  (runs/clean_checkout_g.rst): the placement stage's `optimize_mirroring`
+  turned one AND2x2 the other way in that run, though on a database it had
+  just read it gave layout G's orientation four times out of four. That
+  layout met every target, and its run failed the rebuilt check, since
+  `views/` holds layout G's models. Untried: running the mirroring step on
+  a freshly read database, or a second clean build to see how often the
+  step parts; either needs a new layout.
 - `peak_in` uses `job_count` one block ahead of its declaration. Verilator and
   synthesis (slang with `--compat=vcs`) accept it and a strict slang read
   rejects it, so the four-state reset check reads the RTL with the same
@@ -81,7 +90,8 @@ check, which could not read the RTL (see Open).
   queue's depth, which leaves out that the depth covers a stream with one
   flagged peak a frame (design plan, Peak input and configuration, states
   both cases).
-- Hold at FF is met by 0.5 ps at worst, on the sign-off's extraction.
+- Hold at FF is met by 0.5 ps at worst, on the sign-off's extraction, and by
+  0.045 ps on the layout that the clean checkout made.
 - The detailed router peaked at 46,577 MB on ten threads. During its second
   iteration free memory fell to about 1 GB, and a 16 GB swap file was
   switched on beside the run (no swap was seen in use).
