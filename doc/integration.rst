@@ -388,8 +388,14 @@ top's own hold margin at the block's ports and its clock uncertainty apply
 in full. ``scan_en`` is timed in the shift mode from its port with a 0 ns
 minimum input delay and a 4 ns input budget, and meets both.
 
-Release 1.3 has not yet been rebuilt by ``make signoff`` from a clean
-checkout, as release 1.1 was (commit 875d347, SIGNOFF PASS in 4 h 06 min).
+``make signoff`` from a clean checkout (commit 520cdf4) does not make
+layout G again: one cell's orientation at placement differs, and the layout
+differs from there on (the record "Whole flow and sign-off of release 1.3
+from a clean checkout"). That layout met every target, with hold at FF met
+by 0.045 ps, and its Liberty models differ from those in ``views/`` by up
+to 30 ps in the setup and hold figures at the capture ports. The views in
+``views/`` are layout G's, the layout of this release; a top that is timed
+against them is timed against the layout whose GDS and LEF it receives.
 What else is open is listed in the README; among it, figures that rest on
 the SRAM model are estimates.
 

@@ -125,7 +125,10 @@ Run records                 ``runs/`` (one record per run that decided
 ==========================  ====================================================
 
 Not committed, as the project's rules require: the GDS, the netlists, the SPEF,
-the routed databases and every log. ``make handoff`` rebuilds them.
+the routed databases and every log. ``make handoff`` rebuilds them; from a
+clean checkout it makes a layout that meets every target but is not layout
+G, so the GDS, SPEF and Liberty of release 1.3 are those of its build folder
+(runs/clean_checkout_g.rst).
 
 Release 1.1 sign-off run
 ------------------------
