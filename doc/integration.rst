@@ -9,9 +9,11 @@ its six rotation lanes, which is 25.9 us at 941 ps. The ports, packets and
 records are in the interface description, and the function is in the design
 plan.
 
-The block is signed off. Unless another run is named, the figures here come
-from the whole sign-off run of release 1.3, layout G (the record "Layout G"),
-which ended SIGNOFF PASS. Figures marked C come from layout C's whole run (the
+Release 1.3 is not signed off: ``make signoff`` from a clean checkout of it
+builds another layout and ends SIGNOFF FAIL on the rebuilt check (Open,
+below). Unless another run is named, the figures here come from the whole
+sign-off run of release 1.3's layout G in its build folder (the record
+"Layout G"), which ended SIGNOFF PASS. Figures marked C come from layout C's whole run (the
 record "Timing repair before detailed routing (layout C)"). Figures that rest
 on the typical-only SRAM model are marked as estimates.
 
@@ -381,23 +383,26 @@ paths.
 Open
 ----
 
-Nothing is open in the sign-off: release 1.3's whole run ends SIGNOFF PASS
-and ``signoff/pending`` is empty. Setup is met at every corner (SS +33.7 ps)
-and hold in both modes at every corner, with 0.5 ps to spare at FF, so the
-top's own hold margin at the block's ports and its clock uncertainty apply
-in full. ``scan_en`` is timed in the shift mode from its port with a 0 ns
-minimum input delay and a 4 ns input budget, and meets both.
-
-``make signoff`` from a clean checkout (commit 520cdf4) does not make
-layout G again: one cell's orientation at placement differs, and the layout
+Release 1.3 is not signed off. ``make signoff`` from a clean checkout
+(commit 520cdf4) does not make layout G again: one cell's orientation at
+placement differs, since the mirroring step takes its cells in an order
+that follows the nets' memory addresses in its session, and the layout
 differs from there on (the record "Whole flow and sign-off of release 1.3
 from a clean checkout"). That layout met every target, with hold at FF met
-by 0.045 ps, and its Liberty models differ from those in ``views/`` by up
-to 30 ps in the setup and hold figures at the capture ports. The views in
-``views/`` are layout G's, the layout of this release; a top that is timed
-against them is timed against the layout whose GDS and LEF it receives.
-What else is open is listed in the README; among it, figures that rest on
-the SRAM model are estimates.
+by 0.045 ps, but its Liberty models differ from those in ``views/`` by up
+to 30.1 ps at SS and 15.8 ps at FF in the setup and hold figures at the
+capture ports, and its run ended SIGNOFF FAIL on the rebuilt check. The
+rebuilt check and the views checks stand in ``signoff/pending``. The views
+in ``views/`` are layout G's, and a top that is timed against them is timed
+against layout G, not against what a clean checkout builds.
+
+On layout G, setup is met at every corner (SS +33.7 ps) and hold in both
+modes at every corner, with 0.5 ps to spare at FF, so the top's own hold
+margin at the block's ports and its clock uncertainty apply in full.
+``scan_en`` is timed in the shift mode from its port with a 0 ns minimum
+input delay and a 4 ns input budget, and meets both. What else is open is
+listed in the README; among it, figures that rest on the SRAM model are
+estimates.
 
 Release 1.0 (layout D) ended SIGNOFF OPEN on hold (-8.2 ps at FF, -51.8 ps
 at SE pins in the shift mode), three slew pins and one clock pin; its views

@@ -11,24 +11,37 @@ packet that renumbers or when the expected frame has moved more than 8
 past it (design plan, Peak input and configuration; design review, Findings
 on the record-order queue and buffer release). The ports, the port budgets
 and the throughput in a stream without drops are those of release 1.1.
-**The block is signed off.**
+**Release 1.3 is not signed off**: ``make signoff`` from a clean checkout
+of it ends SIGNOFF FAIL on the rebuilt check (below).
 
 Release 1.3
 -----------
 
-The whole sign-off run of release 1.3 (``make signoff SIGNOFF_JOBS=12
-THREADS=8`` on commit 8b4b953, on the build folder in which every stage
-had been made from the scripts of commit 2b479ad) ended:
+``make signoff THREADS=8`` from a clean checkout of commit 520cdf4, with
+an empty build folder, built a layout that is not layout G and ended:
 
-    SIGNOFF PASS eder_sre: 29 passed; not applicable: frozen, antenna,
-    levels, faults, record
+    SIGNOFF FAIL eder_sre (not signed off): 27 passed; failed: rebuilt;
+    not applicable: lock, frozen, antenna, levels, faults, record
 
-and the project's checks and the views' checks passed on the same layout
+Placement's ``optimize_mirroring`` turned one AND2x2 the other way, since
+the step takes its cells in an order that follows the nets' memory
+addresses in its session, and the layout differs from there on. That
+layout met every target (setup SS +22.5 ps, hold FF +0.045 ps), but its
+Liberty models differ from those in ``views/`` in 303 entries, by up to
+30.1 ps at SS and 15.8 ps at FF at the capture ports, so the rebuilt check
+and the views checks failed (runs/clean_checkout_g.rst; summary lines in
+runs/clean_checkout_g_signoff.txt). Both stand in ``signoff/pending``.
+
+The figures below are layout G's, from ``make signoff SIGNOFF_JOBS=12
+THREADS=8`` on commit 8b4b953 in a build folder whose stages had been made
+by three starts of the flow from the scripts of commit 2b479ad and were up
+to date, so that run rebuilt nothing. It ended SIGNOFF PASS (29 passed;
+not applicable: frozen, antenna, levels, faults, record), and the
+project's checks and the views' checks passed on the same layout
 (runs/layout_g.rst; summary lines in runs/layout_g_signoff.txt).
-``signoff/pending`` is empty.
 
 =====================  =======================================================
-Deliverable            Figure (release 1.3's sign-off run unless named)
+Deliverable            Figure (layout G's sign-off run unless named)
 =====================  =======================================================
 Cycles per detection   27,476 at six lanes, 164,856 lane cycles against the
                        goal of 192,000; with 7 or 27 frames dropped between
@@ -60,14 +73,8 @@ Views                  Liberty within 0.11 ps of the layout at SS and FF;
                        LEF outline, cover and 207 pins equal to the GDS
 =====================  =======================================================
 
-``signoff run --release`` on the same build, at commit 520cdf4, ended
-SIGNOFF PASS with 30 checks passed (runs/layout_g_release.txt).
-``make signoff`` from a clean checkout of commit 520cdf4 made another
-layout, which differs from layout G from one cell's orientation at
-placement on. It met every target (setup SS +22.5 ps, hold FF +0.045 ps)
-and failed only the rebuilt check, since its Liberty models differ from
-the committed ones by up to 30 ps at the capture ports
-(runs/clean_checkout_g.rst). Release 1.3 is layout G and its views. What else is open is listed in the README.
+``signoff run --release`` on layout G's build, at commit 520cdf4, ended
+SIGNOFF PASS with 30 checks passed (runs/layout_g_release.txt). What else is open is listed in the README.
 
 Release 1.2
 -----------
@@ -84,9 +91,9 @@ kept outside the build and CI, and run at commit f6cdb13.
 Release 1.1
 -----------
 
-Release 1.1 is the block as chip integration receives it: the frozen RTL at
+Release 1.1 was the block as chip integration received it: the frozen RTL at
 ``LANES`` = 6, layout F with its base-layer ECO, its hand-off views, and the
-records of how it got there. **The block is signed off**: the whole sign-off
+records of how it got there. **Release 1.1 was signed off**: the whole sign-off
 run of this release ends SIGNOFF PASS, with an empty pending list. It
 replaces release 1.0 (layout D), whose run ended SIGNOFF OPEN on hold, slew
 and clock-pin slew (last section). Every figure here names the run that made
@@ -127,8 +134,7 @@ Run records                 ``runs/`` (one record per run that decided
 Not committed, as the project's rules require: the GDS, the netlists, the SPEF,
 the routed databases and every log. ``make handoff`` rebuilds them; from a
 clean checkout it makes a layout that meets every target but is not layout
-G, so the GDS, SPEF and Liberty of release 1.3 are those of its build folder
-(runs/clean_checkout_g.rst).
+G (runs/clean_checkout_g.rst).
 
 Release 1.1 sign-off run
 ------------------------
@@ -238,7 +244,7 @@ the flow rebuilt (the sign-off's rebuilt check).
 Pending rows
 ------------
 
-``signoff/pending`` is empty: nothing is open in the sign-off.
+Release 1.1's pending list was empty: nothing was open in its sign-off.
 
 What is open
 ------------

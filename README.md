@@ -17,7 +17,7 @@ The design is described in [doc/plan.rst](doc/plan.rst), the ports and records i
 
 ## Status
 
-**The block is signed off.** Release 1.3 (doc/release.rst) is layout G. Its
+**Release 1.3 is not signed off.** Release 1.3 (doc/release.rst) is layout G. Its
 RTL gives an empty record's model orders ([3:2] up, [1:0] down), keeps a
 32-entry record-order queue in which the lost peaks of one dropped frame
 share one entry, so a stream with one flagged peak a frame keeps the
@@ -26,29 +26,30 @@ a renumbering FRAME packet, or left more than 8 frames behind) (design
 review, Findings on the record-order queue and buffer release). With two
 flagged peaks in every frame the solver idles 2,200 to 2,400 cycles once a
 frame, 28,557 to 28,654 cycles a detection at six lanes against the budget
-of 32,000 (design plan, Peak input and configuration). Layout G's whole
-sign-off run ends **SIGNOFF PASS**: 29 checks passed, and frozen, antenna,
-levels, faults and record had nothing to judge, each with its reason.
-signoff/pending is empty. The project's checks and the views' checks pass on
-the same layout.
+of 32,000 (design plan, Peak input and configuration).
 
-The figures below come from `make signoff SIGNOFF_JOBS=12 THREADS=8` on
-commit 8b4b953, in the build folder where every stage had been made from
-the scripts of commit 2b479ad (runs/layout_g.rst, summary lines in
-runs/layout_g_signoff.txt); the target exited with status 0. `signoff run
---release` on the same build ended SIGNOFF PASS with 30 checks passed
-(runs/layout_g_release.txt).
+`make signoff` from a clean checkout of commit 520cdf4, the specification's
+sign-off run, does not rebuild layout G and ends **SIGNOFF FAIL**
+(runs/clean_checkout_g.rst): 27 checks passed, and the rebuilt check failed.
+Placement's `optimize_mirroring` turned one cell the other way, and the
+layout differs from there on; the step takes its cells in an order that
+follows the nets' memory addresses in its session, so the flow's result
+depends on more than its committed inputs. That layout met every target
+(setup SS +22.5 ps, hold FF +0.045 ps), but its Liberty models differ from
+those in `views/` by up to 30.1 ps at SS and 15.8 ps at FF at the capture
+ports, so the views checks failed too. Both stand in signoff/pending.
 
-`make signoff` from a clean checkout of commit 520cdf4 does not rebuild
-layout G (runs/clean_checkout_g.rst). One cell's orientation at placement
-differs, and the layout differs from there on. That layout met every
-target in its own whole run (setup SS +22.5 ps, hold FF +0.045 ps), and
-the run ended SIGNOFF FAIL on the rebuilt check alone, since its Liberty
-models differ from the committed ones by up to 30 ps at the capture ports.
+The figures below are layout G's. They come from `make signoff
+SIGNOFF_JOBS=12 THREADS=8` on commit 8b4b953, in a build folder whose
+stages had been made by three starts of the flow from the scripts of commit
+2b479ad and were up to date, so that run rebuilt nothing (runs/layout_g.rst,
+summary lines in runs/layout_g_signoff.txt). It ended SIGNOFF PASS with 29
+checks passed, and `signoff run --release` on the same build ended SIGNOFF
+PASS with 30 (runs/layout_g_release.txt).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Verdict | SIGNOFF PASS: 29 checks pass, 5 have nothing to judge | sign-off run |
+| Verdict | from a clean checkout SIGNOFF FAIL (rebuilt); in layout G's build folder SIGNOFF PASS: 29 checks pass, 5 have nothing to judge | runs/clean_checkout_g.rst; sign-off run |
 | Throughput: lanes x cycles per detection at most 192,000 | 6 x 27,476 = 164,856; with 7 or 27 frames dropped between two bound peaks the next one follows in 27,454 cycles (two solver chirps: 27,568); with two flagged peaks in every frame 28,557 to 28,654 a detection (stream runs outside the bench) | sign-off run: bench and goal; bench run `lost_stream`; runs/several_peaks.rst |
 | `clk` 941 ps at SS | met, worst +33.7 ps (extracted, 5% OCV); 46 clock-gate enables met, worst +72.2 ps | sign-off run: slack; ECO stage |
 | `fabric_clk` 1,876 ps at SS | met | sign-off run: slack |
@@ -72,14 +73,12 @@ models differ from the committed ones by up to 30 ps at the capture ports.
 
 ### Open
 
-- `make signoff` from a clean checkout makes a layout that is not layout G
-  (runs/clean_checkout_g.rst): the placement stage's `optimize_mirroring`
-  turned one AND2x2 the other way in that run, though on a database it had
-  just read it gave layout G's orientation four times out of four. That
-  layout met every target, and its run failed the rebuilt check, since
-  `views/` holds layout G's models. Untried: running the mirroring step on
-  a freshly read database, or a second clean build to see how often the
-  step parts; either needs a new layout.
+- Not signed off: `make signoff` from a clean checkout makes a layout that
+  is not layout G and fails the rebuilt check and the views checks
+  (signoff/pending; runs/clean_checkout_g.rst). The mirroring step's result
+  follows the nets' memory addresses in its session; on a database that it
+  had just read it gave layout G's orientation four times out of four. A
+  repair needs a new layout and its whole run from a clean checkout.
 - `peak_in` uses `job_count` one block ahead of its declaration. Verilator and
   synthesis (slang with `--compat=vcs`) accept it and a strict slang read
   rejects it, so the four-state reset check reads the RTL with the same
