@@ -395,6 +395,9 @@ capture ports, and its run ended SIGNOFF FAIL on the rebuilt check. The
 rebuilt check and the views checks stand in ``signoff/pending``. The views
 in ``views/`` are layout G's, and a top that is timed against them is timed
 against layout G, not against what a clean checkout builds.
+A mend of the flow was tried; the layout that it made stopped before its
+views (the record "Layout H: the flow made repeatable, stopped in the
+post-route ECO"), so the views stay layout G's.
 
 On layout G, setup is met at every corner (SS +33.7 ps) and hold in both
 modes at every corner, with 0.5 ps to spare at FF, so the top's own hold

@@ -31,6 +31,10 @@ Liberty models differ from those in ``views/`` in 303 entries, by up to
 30.1 ps at SS and 15.8 ps at FF at the capture ports, so the rebuilt check
 and the views checks failed (runs/clean_checkout_g.rst; summary lines in
 runs/clean_checkout_g_signoff.txt). Both stand in ``signoff/pending``.
+A mend of the flow made the stages up to the router's input repeat byte
+for byte, but the layout that it made from a clean checkout stopped in the
+post-route ECO with hold unmet, so it is not released
+(runs/layout_h_attempt.rst).
 
 The figures below are layout G's, from ``make signoff SIGNOFF_JOBS=12
 THREADS=8`` on commit 8b4b953 in a build folder whose stages had been made

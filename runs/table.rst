@@ -32,12 +32,17 @@ layout G, first ECO stage          stopped in the ECO stage     +33.7 ps *  met 
 release 1.3 (layout G)             whole sign-off run, PASS     +33.7 ps    met         0          +0.5 ps     0                  0            17,544 um2 cells
 release 1.3, release bars          --release run, PASS          +33.7 ps    met         0          +0.5 ps     0                  0            17,544 um2 cells
 clean checkout (520cdf4)           whole sign-off run, FAIL     +22.5 ps    met         0          +0.045 ps   0                  0            17,545 um2 cells
+layout H (48de43c), clean clone    stopped in the ECO stage     \-          \-          0          -0.7 ps *   0                  0 *          \-
 =================================  ===========================  ==========  ==========  =========  ==========  =================  ===========  =================
 
 The three layout G rows are recorded in runs/layout_g.rst, and the release
 bars run on the same build in runs/layout_g_release.txt. The clean checkout
 of commit 520cdf4 made another layout, recorded in runs/clean_checkout_g.rst,
-whose run failed only the rebuilt check. Layout G's first ECO
+whose run failed only the rebuilt check. Layout H's row is recorded in
+runs/layout_h_attempt.rst: its hold figure is the ECO stage's own count on
+the sign-off's extraction when the stage was stopped, its TNS column the
+same check's setup count under 5 ps (none), and its DRC column the router's
+count. Layout G's first ECO
 stage's timing figures are the stage's check on the sign-off's extraction,
 and its DRC column is the router's count; the layout G area is the placed
 area with the SRAMs at its first start, and the sign-off's cell area at the

@@ -78,24 +78,34 @@ PASS with 30 (runs/layout_g_release.txt).
   (signoff/pending; runs/clean_checkout_g.rst). The mirroring step's result
   follows the nets' memory addresses in its session; on a database that it
   had just read it gave layout G's orientation four times out of four. A
-  repair needs a new layout and its whole run from a clean checkout.
+  mend (mirroring first in a session of its own, every OpenROAD session
+  without address randomization) made every stage from synthesis to the
+  router's input repeat byte for byte, but its layout, H, stopped in the
+  post-route ECO with 6 hold endpoints still under 0 ps (worst -0.7 ps), so
+  it has no views or sign-off run and its changes are not on the main line
+  (runs/layout_h_attempt.rst; the diff in runs/layout_h_changes.patch).
 - `peak_in` uses `job_count` one block ahead of its declaration. Verilator and
   synthesis (slang with `--compat=vcs`) accept it and a strict slang read
   rejects it, so the four-state reset check reads the RTL with the same
   option as synthesis. Moving the declaration changes the synthesis input and
   so the whole layout: a scratch synthesis with it moved gave a netlist that
   differs in more than source lines, so the layout would be new. It waits for
-  the next RTL change, together with peak_in's comment on the record-order
+  the next layout (the edit is in runs/layout_h_changes.patch), together
+  with peak_in's comment on the record-order
   queue's depth, which leaves out that the depth covers a stream with one
   flagged peak a frame (design plan, Peak input and configuration, states
   both cases).
 - Hold at FF is met by 0.5 ps at worst, on the sign-off's extraction, and by
   0.045 ps on the layout that the clean checkout made.
-- The detailed router peaked at 46,577 MB on ten threads. During its second
-  iteration free memory fell to about 1 GB, and a 16 GB swap file was
-  switched on beside the run (no swap was seen in use).
+- The detailed router peaked at 46,577 MB on ten threads on layout G, with
+  free memory down to about 1 GB, and at 47,741 MB on layout H, where free
+  memory fell to 116 MB and about 510 MB of a 16 GB swap file were used
+  (runs/layout_h_attempt.rst). The machine has 47 GB.
 - The per-register hold margins of the detailed-route stage
-  (flow/hold_margins.txt) are still those derived from layout D.
+  (flow/hold_margins.txt) are still those derived from layout D. On layout
+  H the post-route ECO found 674 hold endpoints under 5 ps, against 100 on
+  layout G, and its clock-side search, one timing update a trial, ran for
+  over an hour (runs/layout_h_attempt.rst).
 - Four mutants of the draw survive, the order_freq, SRAM test-mode, SRAM
   read-enable and angle-unit ones that runs/mutants.rst answers.
 - The bench's runs take 44 s together under the sign-off's load, over its
